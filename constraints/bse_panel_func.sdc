@@ -1,0 +1,6 @@
+# ============================================================================
+# bse_panel_func.sdc : partition constraints, func mode
+# ============================================================================
+
+set sdc_mode func
+source [file join [file dirname [info script]] bse_panel.sdc]

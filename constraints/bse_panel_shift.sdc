@@ -1,0 +1,6 @@
+# ============================================================================
+# bse_panel_shift.sdc : partition constraints, shift mode
+# ============================================================================
+
+set sdc_mode shift
+source [file join [file dirname [info script]] bse_panel.sdc]
