@@ -282,3 +282,46 @@ History                    A write in the same cycle as a read goes first. The r
 BIST against traffic       Refused, see 2.7.
 Results backpressure       See 2.4.
 =========================  ======================================================================
+
+6 Partition ports
+=================
+
+The ports of ``bse_panel`` are listed below. Every port is synchronous to ``clk``.
+
+=================  =====  =====  ===============================================================
+Port               Dir    Width  Description
+=================  =====  =====  ===============================================================
+clk                in     1      domain clock from the top's clock hub
+rst_n              in     1      synchronous reset, active low
+ing_valid          in     1      this partition's beat
+ing_clear          in     1      drops the coarse sums in progress and any held powers
+ing_slot           in     1      snapshot slot
+ing_re             in     8      RE of the beat (subband = ``ing_re[7:4]``)
+ing_data           in     256    16 antennas, layout of section 1.1
+crs_ready          out    1      a finished subband's 16 powers are held
+fin_take           in     1      take strobe for the held powers
+crs_valid          out    1      high for 16 cycles from the second cycle after ``fin_take``
+crs_power          out    28     sector 0 to 15, one a cycle
+fin_valid          in     1      fine read in this cycle
+fin_slot           in     1      slot of the read
+fin_re             in     8      bank address
+fin_waddr          in     8      weight address ``{n, h}``
+fin_part           in     1      antennas 0-3 or 4-7 of the half at ``FINE_MULTS`` = 4, else 0
+par_valid          out    1      panel partial valid, seven cycles after a beam's last read
+par_re             out    21     real part of ``y``
+par_im             out    21     imaginary part of ``y``
+wgt_en             in     1      weight table write, only while ``fin_valid`` is low
+wgt_addr           in     8      weight address
+wgt_data           in     128    weight word
+bist_start         in     1      starts March C- on the five SRAMs
+bist_done          out    1      test finished, until the next start
+bist_fail          out    5      banks 0 to 3 and the weight table, until the next start
+scan_en            in     1      scan shift enable
+test_mode          in     1      test mode
+scan_in            in     8      chain inputs
+scan_out           out    8      chain outputs, 0 outside test mode
+=================  =====  =====  ===============================================================
+
+A beam's reads come in consecutive cycles, half 0 then half 1 (at ``FINE_MULTS`` = 4 each half
+takes two cycles, ``fin_part`` 0 then 1). An ingest half-word takes a cycle in which no fine read
+addresses its bank.

@@ -1,0 +1,177 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their cover
+.. ===========================================================================
+
+====================
+Design review table
+====================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it. Each finding is
+listed below with the case that fails, its severity, the change made to the plan, and the test or
+run that covers it. A test named ``tb:NAME`` is the run ``+test=NAME`` of the top-level testbench.
+Whether each test or run has been made, and its result, is stated in the README and in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With exclusive slots, snapshot n+2 waits for the fine pass of n every second snapshot, so a
+       source at one RE every four cycles falls behind without bound.
+     - serious
+     - The pass reads in ascending RE order and n+2's writes follow it through the same slot, each
+       half-word in a cycle in which the pass reads the other bank. Ingest stalls only when a write
+       would overtake the pass.
+     - tb:workload (back-to-back snapshots, picks on subband 0, stall count 0)
+   * - R2
+     - At 4 multiplies a second back-to-back snapshot completes about 3,164 cycles after its last
+       beat, against 2,400.
+     - serious
+     - Only 4 and 8 are built. A snapshot's first beat waits while more than 1,300 cycles of fine
+       work are outstanding.
+     - tb:workload on a copy built with ``FINE_MULTS`` = 4 (``make bench-fine4``), recorded in
+       ``runs/``
+   * - R3
+     - Sample words carry no exponent, so REs of different scale are ranked as equals, and an
+       applied exponent needs 60 bits in a 32-bit table.
+     - serious
+     - One exponent per 16-RE subband, 16 kept per slot and carried with each pick. Powers are
+       32-bit unsigned floating point, ordered as integers.
+     - tb:exponent against the model
+   * - R4
+     - A late ``s_axis_tvalid`` inside a subband's last RE makes a fixed realignment add panels of
+       different subbands.
+     - serious
+     - Partitions hold their subband powers until the top takes all four in one cycle.
+     - tb:tvalid_gaps against the model
+   * - R5
+     - The weight SRAM has no write mask, so a 32-bit write would clear the rest of the word.
+     - minor
+     - Four lanes are staged and written as one 128-bit word by a commit.
+     - tb:weights (lanes written out of order)
+   * - R6
+     - With the phase gates' test enable on ``test_mode``, every domain shifts on every
+       ``scan_clk`` edge, and OpenSTA passes no edge through the held gate.
+     - serious
+     - Phase gates sit on the ``scan_clk`` side of the test multiplexers with test enable tied low
+       and enable (not ``scan_en``) or phase. Timing scripts apply case analysis to the
+       multiplexer selects.
+     - scan shift simulation and the shift-phase spacing script
+   * - R7
+     - ``m_axis_tready`` low at the end of a pass overwrites or loses the previous results.
+     - serious
+     - Results move to an output buffer, the history is written from it, and a pass starts only
+       when the buffer is empty.
+     - tb:backpressure
+   * - R8
+     - Back-to-back passes leave no idle cycle, so a weight write that waits for one never
+       completes.
+     - serious
+     - A commit takes one cycle from the running pass at a beam boundary. Passes that start after
+       the write response use the new word.
+     - tb:weights (writes during the workload)
+   * - R9
+     - With ``scan_clk`` defined only in test modes, the phase counter is unconstrained in func.
+     - serious
+     - ``scan_clk`` is defined in every mode at the top.
+     - CI placement check and ``signoff run --early`` in func
+   * - R10
+     - A core reset alone stops or speeds up ``lite_clk``, so an AXI4-Lite access never completes.
+     - serious
+     - The divider is reset only while both resets are asserted. Core targets answer SLVERR in
+       reset or when reset in flight.
+     - tb:core_reset and tb:lite_reset, four-state reset simulation
+   * - R11
+     - BIST started during traffic corrupts data silently.
+     - minor
+     - A start is accepted only when idle, ingest is held off during BIST, and the refusal is
+       reported in ``STATUS``.
+     - tb:bist
+   * - R12
+     - The forwarded AXI4-Lite clock was missing from the clock table.
+     - minor
+     - ``s_axil_aclk`` is a generated clock on its port in the SDC and the limits.
+     - ``signoff run --early`` on the top
+   * - R13
+     - Five 84 um tall SRAMs cannot stand along one 145 um edge.
+     - serious
+     - They stand side by side on the south edge as two facing pairs and a single, about 110 um
+       by 84 um.
+     - first partition floorplan and its layout picture
+   * - R14
+     - A 6 um north row has about 270 tracks for about 271 broadcast nets.
+     - serious
+     - The north row is 12 um.
+     - global route of the top with no overflow in the north row
+   * - R15
+     - Sizing the partition from synthesis area lifts a 54% floorplan to 56% to 62% after scan
+       and repair.
+     - serious
+     - The side is set from the scan-inserted placed area with room for growth, and utilization is
+       measured on the final database.
+     - floorplan check on the final partition
+   * - R16
+     - A one-hot phase ring on the rising edge of ``scan_clk`` has an edge on every phase and can
+       hold two bits.
+     - minor
+     - A mod-5 counter and decoder on the falling edge.
+     - scan shift simulation and the shift-phase spacing script
+   * - R17
+     - The top's own area is at least 0.8 P^2 plus channels, about 40,000 um2, for about
+       5,500 um2 of content, so it reads about 14% against 52%.
+     - serious
+     - None: no floorplan meets the outline ratio, the partition utilization and the top's
+       utilization together. The top is placed at the density its logic needs and the miss stays
+       listed with its derivation.
+     - floorplan check, figure in ``signoff/pending``
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With two exponent sets per slot, snapshot n+2's first beat replaces the subband 0 exponent
+       while pass n still reads RE 15 of subband 0, so its last powers are scaled wrongly.
+     - serious
+     - Each pick carries its own exponent to the fine pass, and the slot's exponent store is not
+       read after the pick.
+     - tb:exponent (slot reuse with different exponents on the picked subband)
+   * - S2
+     - Cycles lent to weight writes or lost to a held results stream are never recovered at 8
+       multiplies, so later snapshots stay above 1,400 cycles.
+     - serious
+     - A first beat waits while the running pass, waiting passes and snapshots whose coarse stage
+       has not finished hold more than 1,300 cycles of work, at both sizes.
+     - tb:weights (many writes during traffic, latency of later snapshots)
+   * - S3
+     - A core reset in mid-snapshot restarts the beat count while the source continues, so every
+       later snapshot is offset.
+     - serious
+     - The beat count restarts after every accepted ``tlast``. A snapshot whose ``tlast`` is not on
+       beat 1,023 is discarded without a result.
+     - tb:core_reset and tb:discard
+   * - S4
+     - Resetting the core drops downlink words, although the bus has no ready and neither
+       neighbour is in reset.
+     - serious
+     - The two bus stages have no reset and pass every word through either reset.
+     - tb:core_reset (downlink checked during reset)

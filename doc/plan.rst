@@ -1,0 +1,274 @@
+.. ===========================================================================
+.. plan.rst : Tarwhine-BSE datasheet, floorplan and clocking
+.. ===========================================================================
+
+=======================
+Tarwhine-BSE datasheet
+=======================
+
+1 Design
+========
+
+Tarwhine-BSE is the beam search engine of a 64-antenna massive-MIMO radio unit whose 8x8 array is
+split into four 4x4 panels. For every sounding snapshot of 256 resource elements (REs) it forms 16
+coarse sectors per panel with a 4x4 spatial DFT, picks the four strongest sectors with the best
+16-RE subband of each, evaluates the eight fine beams of each picked sector on that subband over
+all 64 antennas, and reports the best eight of those 32 beams. Results leave on a 64-bit
+AXI4-Stream and are kept in a history of the last 64 snapshots. A 32-bit AXI4-Lite slave loads the
+beam weights, reads the history and the sector table, and runs memory BIST.
+
+The engine is built in ASAP7 at 1,105.92 MHz, nine times the 122.88 MHz sample clock, as one top
+level (``bse_top``) holding four instances (``u_panel0`` to ``u_panel3``) of one hardened
+partition (``bse_panel``). Each partition serves one panel. The ports, formats and register map are
+specified in ``interface.rst``.
+
+2 Levels and sizing
+===================
+
+The levels are listed below.
+
+============  =========================  ==========================  ==============================
+Level         Instances                  Cell estimate               SRAMs
+============  =========================  ==========================  ==============================
+bse_panel     u_panel0 to u_panel3       24,000 each                 5 x fakeram_256x128
+bse_top       1                          14,000 of its own           2 x fakeram7_256x32,
+                                                                     1 x fakeram7_64x256
+============  =========================  ==========================  ==============================
+
+The sizing parameter ``FINE_MULTS`` is the number of complex multiplies per cycle in each
+partition. Only 4 and 8 divide the eight antennas of a bank word evenly, so no other value is
+built. A fine pass takes 8,192 / ``FINE_MULTS`` cycles. The value is set in the RTL as the default
+of the parameter in ``bse_panel``, ``bse_core`` and ``bse_fine`` and is never overridden at an
+instance, so the hardened partition and the top always agree. The choice made at the first
+synthesis is recorded in section 2.1.
+
+2.1 Choice of FINE_MULTS
+------------------------
+The value is chosen at the first synthesis as the one that brings the partition nearer 24,000
+cells, without padding or cutting the function. The counts and the choice are entered here from
+the first synthesis run.
+
+3 Clocks and modes
+==================
+
+The clocks are given in the following table. The names are used in every SDC.
+
+=============  ==============================================  ==========  ==================
+Clock          Source                                          Period      Modes
+=============  ==============================================  ==========  ==================
+core_clk       port ``core_clk`` (partition: port ``clk``)     0.9042 ns   func, bist
+lite_clk       output of ``u_lite_clk_gate``                   1.8084 ns   func, bist
+s_axil_aclk    generated on the output port from lite_clk      1.8084 ns   func, bist
+scan_clk       port ``scan_clk`` (partition: port ``clk``)     5.0 ns      every mode
+scan_ph0..4    outputs of ``u_scan_ph_gate0`` to ``4``         25.0 ns     shift
+=============  ==============================================  ==========  ==================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5% OCV. Timing is closed at
+SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold. Power and IR are computed at
+TT (0.7 V, 25 C).
+
+The four modes are:
+
+- ``func``: ``test_mode`` and ``scan_en`` at 0, BIST idle, the search workload.
+- ``bist``: March C- BIST at ``core_clk``, SRAM inputs driven by the BIST engines.
+- ``shift``: ``test_mode`` and ``scan_en`` at 1. Each of the five domains (the top's own logic and
+  the four partitions) shifts once every five ``scan_clk`` cycles, on its own cycle.
+- ``capture``: ``test_mode`` at 1 and ``scan_en`` at 0. All five domains take the same pulse.
+
+4 Data flow and latency
+=======================
+
+The top registers each ingest beat once and broadcasts it to the four partitions with a valid for
+each, so partition k takes beat k of an RE. A partition writes the RE as two 128-bit words into
+the two banks of its snapshot slot, computes the exact 4x4 DFT, squares the 16 outputs over the
+four cycles that the RE occupies, and accumulates 16 sector powers per subband. At the end of a
+subband it moves the powers to a holding set and raises ``crs_ready``. The top takes all four
+partitions with one ``fin_take`` once every ``crs_ready`` is high, so a gap in ``s_axis_tvalid``
+cannot misalign them. The four serial streams are added, scaled by the subband exponent, converted
+to the 32-bit power format and written into the sector table of the snapshot, while the best
+subband of every sector is tracked. After subband 15 the pick finds the four sectors with the
+greatest best-subband power and queues a fine pass holding their sectors, subbands and exponents.
+
+The fine sequencer broadcasts one bank address and one weight address to the four partitions each
+cycle. Each partition multiplies eight samples by eight weights in a cycle (four at
+``FINE_MULTS`` = 4), adds the two halves of a beam and returns the panel partial exactly seven
+cycles after the read of the second half, so the four partials reach the combiner in the same
+cycle. The combiner adds them, squares the sum and accumulates it for the beam over the 16 REs.
+At the end of the pass the 32 beam powers are scaled by the pick's exponent, ranked, and the best
+eight are copied into the results buffer, written into the history and sent as eight beats.
+
+The latency budget at ``FINE_MULTS`` = 8 is given below. It counts from the last ingest beat of a
+snapshot to its last result beat, with ``m_axis_tready`` high and no weight write.
+
+==============================================  ==========
+Step                                            Cycles
+==============================================  ==========
+Last subband taken, summed, written, tracked    30
+Pick of four sectors                            20
+Fine pass (32 beams x 16 REs x 2 halves)        1,024
+Partition pipeline and combiner                 12
+Ranking and eight result beats                  40
+Total, against 1,400                            1,126
+==============================================  ==========
+
+The measured figure comes from the testbench's workload run (``FIGURE cycles``) and is entered in
+the README with its run.
+
+5 Slots, interlock and admission
+================================
+
+Complete snapshots take slots 0 and 1 in turn. Snapshot n+2 is written into the slot that the fine
+pass of snapshot n may still be reading, so its writes follow that pass through the slot in
+ascending RE order. A half-word is written in a cycle in which the pass reads the other bank of
+the slot, and ingest is stalled only when a beat would be written into an RE that the pass has not
+yet left. The exponents of a pass travel with its pick, so a later snapshot in the same slot
+cannot change the scaling of a running pass.
+
+At ``FINE_MULTS`` = 8 the worst case is every pick on subband 0. The pass of snapshot n then reads
+REs 0 to 15 from about cycle 50 to 1,074 after n's last beat. The first beat of n+2 arrives at
+cycle 1,025 and its RE 15 at about cycle 1,085, after the pass has left RE 15, so the interlock
+never stalls back-to-back traffic.
+
+The admission rule holds the first beat of a snapshot while the fine work still to be done
+(the running pass, waiting passes and snapshots whose coarse stage has not finished, at 8,192 /
+``FINE_MULTS`` cycles each) exceeds 1,300 cycles. At 8 multiplies it never acts on back-to-back
+traffic, since at most one full pass and part of another are outstanding. At 4 multiplies it
+limits the backlog so that a snapshot's latency stays near 2,150 cycles against 2,400. The same
+rule at both sizes also bounds the latency when the results stream is held.
+
+6 Resets
+========
+
+Both resets are asserted asynchronously at their pins, synchronized in their own domain over two
+registers and used as synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+The partitions receive the core reset through one more register. What each reset alone does is
+given in ``interface.rst`` section 2.6. The ``lite_clk`` divider is reset only while both resets
+are asserted, so the AXI4-Lite clock keeps running through either reset alone. The two downlink
+bus stages have no reset and pass every word through either reset.
+
+7 Memories
+==========
+
+The SRAMs are listed below. Every SRAM sits behind a wrapper that holds its BIST multiplexer, and
+is placed in R0 or MY.
+
+===================  ================  ===================================  ===========================
+Instance             Macro             Content                              Access
+===================  ================  ===================================  ===========================
+u_panel<k>.u_bank<i> fakeram_256x128   bank 2s+h: slot s, antennas 8h-8h+7  ingest write, fine read
+u_panel<k>.u_weight  fakeram_256x128   weights, address {beam, half}        commit write, fine read
+u_core.u_sector<t>   fakeram7_256x32   sector table t, address {b, s}       coarse write, register read
+u_core.u_history     fakeram7_64x256   history, entry seq % 64              results write, register read
+===================  ================  ===================================  ===========================
+
+The kit's simulation model of ``fakeram7_64x256`` is an empty stub, and its model of the other
+macros ORs each write into the old word. The testbench therefore uses the behavioural models in
+``tb/models``.
+
+8 Partition
+===========
+
+The partition ports are listed in ``interface.rst`` section 6. The contract between the top and a
+partition is as follows.
+
+- ``par_valid`` rises exactly seven cycles after the ``fin_valid`` cycle of a beam's last read.
+- ``crs_valid`` is high for exactly 16 cycles from the second cycle after ``fin_take``.
+- ``wgt_en`` is given only in a cycle with ``fin_valid`` low.
+
+9 Floorplan
+===========
+
+9.1 Partition
+-------------
+The partition is a square. Its five SRAMs (16.72 um by 84 um each) stand side by side against the
+south edge, starting at the edge away from the spine, as two facing pairs (MY and R0) and one
+single. Each pair shares a channel of about 9 um for its pins, so the block is about 110 um by
+84 um and leaves the north band and the side near the spine for logic. The ingest pins are on the
+north edge, and every other pin is on the edge that faces the spine, with ``clk`` at its middle.
+The partition routes on M1 to M6, with its power grid up to M6.
+
+The side ``P`` is derived from the content at 54% utilization:
+
+==========================================  ==============
+Item                                        Figure
+==========================================  ==============
+SRAM area, 5 x 16.72 um x 84 um             7,022 um2
+Cell area after scan insertion (estimate)   4,800 um2
+Core area at 54%                            21,900 um2
+Side P                                      148 um
+==========================================  ==============
+
+The cell area is replaced by the scan-inserted placed area of the first full pass, with room for
+the growth of clock tree and repair, so that the final partition reads 54%.
+
+9.2 Top
+-------
+The outline is 1.2 times as wide as it is tall. The partitions stand 2x2 against the west edge,
+the west column in R0 and the east column in MY, with a 12 um vertical channel (the spine) and a
+12 um horizontal channel between them. A 12 um row along the north edge carries the ingest
+register and its broadcast, and a 6 um row runs along the south edge. The strip east of the
+partitions holds the top's own logic: fine sequencer, sector tables, pick, ranking, history,
+AXI4-Lite slave, BIST and the clock hub.
+
+The outline follows from the partition side:
+
+==========================================  ==============
+Item                                        Figure
+==========================================  ==============
+Height H = 2P + 12 + 12 + 6 um              326 um
+Width W = 1.2 H                             391 um
+Strip width W - 2P - 12 um                  83 um
+Top own area W x H - 4 P^2                  39,840 um2
+==========================================  ==============
+
+The top's own-area utilization cannot reach 52% with a 1.2:1 outline and square partitions at 54%.
+The strip alone is about 0.2 H by H, at least 0.8 P^2, while the top's content is about
+5,500 um2, so the top reads about 14%. It is placed at the density that its logic needs, and the
+miss is listed with this derivation and the measured figure.
+
+The downlink bus enters on the north edge, runs on M7 over the partitions and is registered twice
+in the horizontal channel, bits 0 to 255 under the west column and 256 to 511 under the east
+column, before it leaves on the south edge. The combiner's four-panel adders sit at the channel
+crossing, where the partial buses meet. Over a north partition M7 carries the power straps (about
+15% of its tracks), the bus (256) and the ingest broadcast (about 270) out of about 2,260 tracks.
+
+10 Clock structure
+==================
+
+``core_clk`` and ``scan_clk`` enter on the south edge under the spine and run up it to a clock hub
+at the channel crossing. For each of the five domains the hub holds a phase gate on ``scan_clk``
+(``u_scan_ph_gate<k>``) and a test multiplexer (``u_clk_mux<k>``) that selects the gated
+``scan_clk`` when ``test_mode`` is 1 and ``core_clk`` otherwise. Domain 0 is the top's own logic
+and domains 1 to 4 are ``u_panel0`` to ``u_panel3``. The phase gates have their test enable tied
+low and are enabled by (not ``scan_en``) or their phase, so they pass every pulse in capture and
+only their own pulse in shift. The four partition clock pins are equidistant from the hub. The
+``lite_clk`` divider is a clock gate on the domain-0 branch, enabled every second cycle, so both
+domains come from one tree and their crossing is synchronous.
+
+The phase comes from a mod-5 counter and decoder on the falling edge of ``scan_clk``, so at most
+one phase is enabled at a time and the counter's own edges lie 2.5 ns from every phase edge.
+Shift edges of different domains are therefore at least one scan period (5 ns) apart at every
+flop, against the 0.8 ns required, and each domain shifts at 40 MHz. Scan chains never cross a
+domain, so no lock-up latch is needed. Timing scripts apply case analysis to the multiplexer
+selects rather than to a clock gate's test enable, because OpenSTA passes no edge through a gate
+whose enable is held at 1.
+
+11 Power
+========
+
+VDD and VSS bumps each lie on a 50 um grid over the outline, the two grids offset by 25 um. They
+feed M9 and M8 straps, which reach the partitions' M6 grid through M7 straps. Static drops add
+across the levels, and the target is 3% of 0.7 V at 1.25 times the workload power, so the drop at
+the workload power is held to 1.7% at the top and 0.7% in a partition. The IR analysis uses the
+specification's SRAM power figures (4 mW per 256x128, 1.5 mW per 256x32 and 3 mW per 64x256 when
+accessed every cycle, 0.3 mW idle). Full-toggle shift drives one domain at a time at 40 MHz and is
+checked against the same split.
+
+12 Test
+=======
+
+Each partition has 8 scan chains and the top has 8, each with its own ``scan_in`` and ``scan_out``
+pin. Flops are swapped to scan flops after the floorplan and stitched by location after placement.
+No chain ends on a synchronizer's first stage, the shift-phase counter is in no chain, and scan
+outputs are 0 outside test mode. Each partition has a March C- engine for its five SRAMs and the
+top one for its three, started and read through AXI4-Lite.

@@ -1,0 +1,26 @@
+// ===========================================================================
+// fakeram_256x128.v : behavioural model of the fakeram_256x128 macro
+// ===========================================================================
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] memory [0:255];
+
+  // Read data is undefined after a cycle without ce_in, as on the macro.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
