@@ -1,0 +1,56 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of Tarwhine-BSE
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all ci cases bench bench-panel early-panel early-top signoff-panel signoff-top signoff
+all: ci
+
+include flow.mk
+
+# ----------------------------------------------------------------------------
+# Test inputs from the reference model
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r --exclude=README* tests/cases build/cases
+
+# ----------------------------------------------------------------------------
+# Function checks from the sources
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/bse_top.toml --only lock,design,bench,mutants --out build/signoff/bse_top.bench
+
+bench-panel:
+	$(SIGNOFF) run signoff/bse_panel.toml --only lock,design,bench,mutants --out build/signoff/bse_panel.bench
+
+# ----------------------------------------------------------------------------
+# Constraint checks before routing
+# ----------------------------------------------------------------------------
+early-panel: panel-place
+	$(SIGNOFF) run signoff/bse_panel.toml --early $(PANEL_RESULTS)/3_place.odb --out build/signoff/bse_panel.early
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/bse_top.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff/bse_top.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: cases-check bench bench-panel panel-place check-floorplan check-floorplan-bad early-panel early-top
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+signoff-panel:
+	$(SIGNOFF) run signoff/bse_panel.toml --out build/signoff/bse_panel
+
+signoff-top:
+	$(SIGNOFF) run signoff/bse_top.toml --out build/signoff/bse_top
+
+signoff: signoff-panel signoff-top

@@ -1,0 +1,65 @@
+# ============================================================================
+# bse_top.toml : sign-off configuration of the top level
+# ============================================================================
+include  = "signoff/bse_top.limits.toml"
+design   = "designs/bse_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/bse_top/results/asap7/bse_top/base/1_synth.v"
+odb   = "build/flow/bse_top/results/asap7/bse_top/base/6_final.odb"
+gds   = "build/flow/bse_top/results/asap7/bse_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bse_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bse_top_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bse_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bse_top_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition and memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "bse_panel"
+lef  = "build/flow/bse_panel/views/bse_panel.lef"
+gds  = "build/flow/bse_panel/results/asap7/bse_panel/base/6_final.gds"
+lib  = { slow = "build/flow/bse_panel/views/bse_panel_slow.lib", typical = "build/flow/bse_panel/views/bse_panel_typical.lib", fast = "build/flow/bse_panel/views/bse_panel_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# ----------------------------------------------------------------------------
+# Resets and inserted test logic
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "s_axil_aresetn"]
+reason = "reset pins are asserted asynchronously and synchronized in their own domain"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched by the flow after placement"
