@@ -2,31 +2,33 @@
 # config.mk : bse_panel partition flow settings
 # ============================================================================
 
-export DESIGN_NAME     = bse_panel
-export PLATFORM        = asap7
-export PROJECT_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-export FLOW_LIB        = $(PROJECT_ROOT)/flow
-export BLOCK_FLOW      = $(FLOW_LIB)/bse_panel
-export BLOCK_BUILD    ?= $(PROJECT_ROOT)/build/flow/bse_panel
+export DESIGN_NAME  = bse_panel
+export PLATFORM     = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_LIB     = $(PROJECT_ROOT)/flow
+export BLOCK_FLOW   = $(FLOW_LIB)/bse_panel
 
 # ----------------------------------------------------------------------------
-# Sources
+# Sources and constraints
 # ----------------------------------------------------------------------------
-PANEL_RTL := $(wildcard $(PROJECT_ROOT)/rtl/bse_panel*.sv $(PROJECT_ROOT)/rtl/bse_panel*.v)
-ifeq ($(PANEL_RTL),)
-export VERILOG_FILES   = $(PROJECT_ROOT)/build/stub/bse_panel_stub.sv
-else
-export VERILOG_FILES   = $(filter-out %/bse_top.sv %/bse_top.v,$(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/rtl/*.v))
-endif
+PANEL_MODULES = bse_panel bse_panel_ingest bse_coarse_power bse_panel_csa bse_dft4x4 \
+                bse_fine_mac bse_mbist bse_sram_256x128 bse_clock_gate
+
+export VERILOG_FILES      = $(foreach module,$(PANEL_MODULES),$(PROJECT_ROOT)/rtl/$(module).v)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE        = $(BLOCK_BUILD)/flow.sdc
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/bse_panel_flow.sdc
+export FLOW_SDC_FILE      = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/setup.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Hierarchy is kept down to the smallest module so that cells keep their
+# module's name. The stock adder map and ABC's own pass are slower here.
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export SYNTH_HIERARCHICAL      = 1
@@ -35,44 +37,68 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 904.2
 
-# Slow and fast corners for every repair step
-export CORNERS           = slow fast
-export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+# ----------------------------------------------------------------------------
+# Corners for every repair step
+# ----------------------------------------------------------------------------
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Partition side, set from the synthesized area (doc in flow/README.md)
-export PANEL_SIDE      ?= 152.28
-export CORE_MARGIN_UM   = 1.08
-export DIE_AREA         = 0 0 $(PANEL_SIDE) $(PANEL_SIDE)
-export CORE_AREA        = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
-                          $(shell echo "$(PANEL_SIDE) - $(CORE_MARGIN_UM)" | bc) \
-                          $(shell echo "$(PANEL_SIDE) - $(CORE_MARGIN_UM)" | bc)
+# Side P of the square partition at 54% utilization, from the first full
+# pass to placement (32,233 cells synthesized, 2,956 scan flops):
+#   placed cells with scan flops and taps   4,950 um2
+#   tree, hold buffers and repair, 10%        495 um2
+#   SRAMs, 5 x 16.72 x 84 um                7,022 um2
+#   core area at 54%                       23,087 um2   (563 rows, 152.01 um)
+# The core edge sits 2.16 um inside the die (8 rows, 40 sites, 45 M4
+# tracks), so P = 152.01 + 4.32 um.
+export PANEL_SIDE     ?= 156.33
+export CORE_MARGIN_UM  = 2.16
+export DIE_AREA        = 0 0 $(PANEL_SIDE) $(PANEL_SIDE)
+export CORE_AREA       = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+                         $(shell awk 'BEGIN { printf "%.3f %.3f", $(PANEL_SIDE) - $(CORE_MARGIN_UM), $(PANEL_SIDE) - $(CORE_MARGIN_UM) }')
 
-export MIN_ROUTING_LAYER   = M2
-export MAX_ROUTING_LAYER   = M6
-export IO_PLACER_H         = M4
-export IO_PLACER_V         = M5
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
 
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
-export PDN_TCL             = $(BLOCK_FLOW)/pdn.tcl
+export SRAM_PIN_CHANNEL    = 9.0
+export SRAM_BACK_GAP       = 1.08
 
-export SCAN_CHAINS          = 8
-export POST_FLOORPLAN_TCL   = $(FLOW_LIB)/scan_swap.tcl
+export SCAN_CHAINS        = 8
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_TCL      = $(BLOCK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIB)/check_supply.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY_LB_ADDON        = 0.10
+export PLACE_DENSITY_LB_ADDON        = 0.20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BLOCK_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_LIB)/check_constraints.tcl
+export POST_RESIZE_TCL               = $(FLOW_LIB)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_LIB)/place_finish.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# Placed-floorplan check, before the tree and repair add their area
+export CHECK_UTILIZATION  = 48 56
+export CHECK_NORTH_PINS   = ing_*
+export CHECK_PIN_CHANNELS = 2
 
 # ----------------------------------------------------------------------------
 # Clock tree

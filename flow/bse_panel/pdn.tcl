@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# The M6 straps are the block pins, which the top joins from M7.
+# The M6 straps are the block's supply pins, joined from M7 at the top.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,9 +27,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# SRAM supply pins are M4 bars across the macro, so M5 straps cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
-    -halo {2.0 2.0 2.0 2.0} -default
+# The SRAM supply pins are M4 bars across the macro, crossed here by M5.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

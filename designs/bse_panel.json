@@ -1,0 +1,97 @@
+{
+ "top": "bse_panel",
+ "files": [
+  "rtl/bse_clock_gate.v",
+  "rtl/bse_coarse_power.v",
+  "rtl/bse_dft4x4.v",
+  "rtl/bse_fine_mac.v",
+  "rtl/bse_mbist.v",
+  "rtl/bse_panel.v",
+  "rtl/bse_panel_csa.v",
+  "rtl/bse_panel_ingest.v",
+  "rtl/bse_sram_256x128.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.9042,
+   "target_ns": 0.9042
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "bse_tb",
+  "files": [
+   "rtl/bse_adder.v",
+   "rtl/bse_axil.v",
+   "rtl/bse_clock_mux.v",
+   "rtl/bse_coarse.v",
+   "rtl/bse_combiner.v",
+   "rtl/bse_core.v",
+   "rtl/bse_core_bist.v",
+   "rtl/bse_core_regs.v",
+   "rtl/bse_dl_bus.v",
+   "rtl/bse_fine.v",
+   "rtl/bse_fine_sequencer.v",
+   "rtl/bse_float.v",
+   "rtl/bse_history.v",
+   "rtl/bse_ingest.v",
+   "rtl/bse_lite_bridge.v",
+   "rtl/bse_pass_queue.v",
+   "rtl/bse_pick.v",
+   "rtl/bse_rank.v",
+   "rtl/bse_results.v",
+   "rtl/bse_shift_phase.v",
+   "rtl/bse_square.v",
+   "rtl/bse_sram_256x32.v",
+   "rtl/bse_sram_64x256.v",
+   "rtl/bse_sync.v",
+   "rtl/bse_top.v",
+   "tb/bse_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_panel0",
+  "plusargs": [
+   "+test=workload",
+   "+test=core_reset",
+   "+test=lite_reset",
+   "+test=backpressure",
+   "+test=tvalid_gaps +seed=3",
+   "+test=weights",
+   "+test=registers",
+   "+test=bist",
+   "+test=exponent",
+   "+test=discard"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/bse_model.py",
+ "macros": [
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/bse_panel/config.mk",
+  "sdc": [
+   "constraints/bse_panel_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,108 @@
+# ============================================================================
+# config.mk : bse_top flow settings
+# ============================================================================
+
+export DESIGN_NAME  = bse_top
+export PLATFORM     = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_LIB     = $(PROJECT_ROOT)/flow
+export BLOCK_FLOW   = $(FLOW_LIB)/bse_top
+export PANEL_VIEWS  = $(PROJECT_ROOT)/build/flow/bse_panel/views
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# The partition is a black box here, timed by the views of its own run. Its
+# RTL is still read, since the black box takes its ports from there.
+export VERILOG_FILES      = $(wildcard $(PROJECT_ROOT)/rtl/*.v)
+export SYNTH_BLACKBOXES   = bse_panel
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/bse_top_flow.sdc
+export FLOW_SDC_FILE      = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PANEL_VIEWS)/bse_panel.lef
+# The partition's SRAM view is listed too, because slang checks every module
+# it reads, the partition's own wrappers included.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 904.2
+export SYNTH_CANONICALIZE_TCL  = $(BLOCK_FLOW)/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Corners for every repair step
+# ----------------------------------------------------------------------------
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PANEL_VIEWS)/bse_panel_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PANEL_VIEWS)/bse_panel_fast.lib
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline from the partition side P = 156.33 um. The core sits 1.08 um
+# (4 rows) inside the die, so that the outer rails get their vias.
+#   core height  south row 6.21 + 2P + channel 12.15 + north row 12,
+#                rounded up to 1,271 rows                     343.17 um
+#   die height   343.17 + 2 x 1.08                            345.33 um
+#   die width    1.2 x 345.33, whole sites in the core        414.396 um
+#   strip        die width - 1.08 - 2P - spine 12.042          88.61 um
+export PANEL_SIDE   = 156.33
+export TOP_CHANNEL  = 12.15
+export TOP_SPINE    = 12.042
+export TOP_SOUTH    = 6.21
+export DIE_AREA     = 0 0 414.396 345.33
+export CORE_AREA    = 1.08 1.08 413.316 344.25
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M6
+export IO_PLACER_V           = M7
+
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# The synchronizers and the shift-phase counter stay out of the chains
+export SCAN_CHAINS        = 8
+export SCAN_EXCLUDE       = u_core_reset_sync/* u_axil_reset_sync/* u_axil_reset_sync_core/* u_shift_phase/*
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_TCL      = $(BLOCK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIB)/check_supply.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(BLOCK_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_LIB)/check_constraints.tcl
+export POST_RESIZE_TCL               = $(FLOW_LIB)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_LIB)/place_finish.tcl
+export SKIP_REPORT_METRICS           = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_LIB)/post_cts.tcl

@@ -1,0 +1,111 @@
+# ============================================================================
+# floorplan.tcl : bse_top partitions, channels and bus regions
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+set side    $::env(PANEL_SIDE)
+set spine   $::env(TOP_SPINE)
+set channel $::env(TOP_CHANNEL)
+set south   $::env(TOP_SOUTH)
+
+# ----------------------------------------------------------------------------
+# Partitions, 2x2 against the west edge
+# ----------------------------------------------------------------------------
+# The east column is mirrored, so every partition turns its spine edge (east
+# in its own frame) towards the spine.
+set west_x    $core_x
+set east_x    [expr {$core_x + $side + $spine}]
+set south_y   [expr {$core_y + $south}]
+set north_y   [expr {$south_y + $side + $channel}]
+set channel_y [expr {$south_y + $side}]
+foreach {name orient x y} [list \
+        u_panel0 R0 $west_x $north_y \
+        u_panel1 MY $east_x $north_y \
+        u_panel2 R0 $west_x $south_y \
+        u_panel3 MY $east_x $south_y] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 970 "partition $name not found"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus LOCKED
+}
+
+# ----------------------------------------------------------------------------
+# Top SRAMs against the east edge
+# ----------------------------------------------------------------------------
+# Placed R0, their pins (on the macro's west edge) face the strip's logic.
+set sram_x_max [expr {[$core xMax] / double($dbu)}]
+set sram_y     $south_y
+set sram_gap   10.0
+foreach name {u_core/u_history/u_mem u_core/u_sector0/u_mem u_core/u_sector1/u_mem} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 974 "SRAM $name not found"
+    }
+    set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    place_macro -macro_name $name -location [list [expr {$sram_x_max - $width}] $sram_y] -orientation R0
+    $inst setPlacementStatus LOCKED
+    set sram_y [expr {$sram_y + $height + $sram_gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Downlink bus stages in the horizontal channel
+# ----------------------------------------------------------------------------
+# Bits 0 to 255 (and the valid) are registered under the west column, bits
+# 256 to 511 under the east column.
+proc placement_region {block dbu name box} {
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    return $group
+}
+
+set channel_top [expr {$channel_y + $channel}]
+set west_group [placement_region $block $dbu downlink_west [list $west_x $channel_y [expr {$west_x + $side}] $channel_top]]
+set east_group [placement_region $block $dbu downlink_east [list $east_x $channel_y [expr {$east_x + $side}] $channel_top]]
+
+set bus_flops 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_dl_bus/* $name] || ![[$inst getMaster] isSequential]} continue
+    if {[regexp {\[(\d+)\]} $name -> bit] && $bit >= 256} {
+        $east_group addInst $inst
+    } else {
+        $west_group addInst $inst
+    }
+    incr bus_flops
+}
+if {$bus_flops != 1026} {
+    utl::error FLW 971 "found $bus_flops downlink bus flops, expected 1026"
+}
+
+# ----------------------------------------------------------------------------
+# Combiner input stage at the channel crossing
+# ----------------------------------------------------------------------------
+# The four partial buses meet here, so the registers that take them and the
+# pairwise adders behind them are kept within reach of all four partitions.
+set crossing_group [placement_region $block $dbu combiner_crossing [list \
+    [expr {$west_x + $side - $channel}] [expr {$channel_y - $channel}] \
+    [expr {$east_x + $channel}] [expr {$channel_top + $channel}]]]
+set combiner_cells 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_core/u_fine/u_combiner/(held_im|operand|b_low|b_high|u_low_pair/|u_high_pair/)} $name]} {
+        $crossing_group addInst $inst
+        incr combiner_cells
+    }
+}
+if {$combiner_cells == 0} {
+    utl::error FLW 972 "no combiner input stage found"
+}
+utl::info FLW 973 "partitions placed, $bus_flops bus registers and $combiner_cells combiner cells in regions"

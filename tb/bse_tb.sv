@@ -1,0 +1,1386 @@
+// ===========================================================================
+// bse_tb.sv : self-checking top-level testbench of bse_top
+// ===========================================================================
+`timescale 1ns/1ps
+
+module bse_tb;
+
+  // =========================================================================
+  // Case files (model/gen_cases.py)
+  // =========================================================================
+  localparam int RUN_HEADER    = 'h000;
+  localparam int RUN_PLAY      = 'h010;
+  localparam int RUN_EXPECT    = 'h100;
+  localparam int RUN_UPDATE    = 'h400;
+  localparam int RUN_TABLE     = 'h500;
+  localparam int RUN_HISTORY   = 'h800;
+  localparam int RUN_WORDS     = 'h840;
+  localparam int LIBRARY_BEATS = 8 * 1024;
+  localparam int MAX_SETS      = 256;
+
+  localparam int EVENT_CORE_RESET   = 1;
+  localparam int EVENT_WEIGHTS      = 2;
+  localparam int EVENT_LITE_RESET   = 3;
+  localparam int EVENT_BIST_REFUSED = 4;
+  localparam int EVENT_BIST         = 5;
+  localparam int EVENT_RELOAD       = 6;
+  localparam int EVENT_CHECK_TABLES = 7;
+
+  // =========================================================================
+  // Register map
+  // =========================================================================
+  localparam logic [15:0] REG_ID         = 16'h0000;
+  localparam logic [15:0] REG_STATUS     = 16'h0004;
+  localparam logic [15:0] REG_BIST_CTRL  = 16'h0008;
+  localparam logic [15:0] REG_BIST_FAIL  = 16'h000C;
+  localparam logic [15:0] REG_HIST_COUNT = 16'h0010;
+  localparam logic [15:0] REG_WGT_ADDR   = 16'h0020;
+  localparam logic [15:0] REG_WGT_COMMIT = 16'h0024;
+  localparam logic [15:0] REG_WGT_LANE   = 16'h0030;
+  localparam logic [15:0] REG_SECTOR     = 16'h1000;
+  localparam logic [15:0] REG_HISTORY    = 16'h2000;
+
+  localparam logic [31:0] ID_VALUE = 32'h4253_4531;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+  // EXOKAY never answers an AXI4-Lite access, so its code marks a lost one
+  localparam logic [1:0] RESP_NONE   = 2'b01;
+
+  localparam int STATUS_BUSY        = 0;
+  localparam int STATUS_BIST_BUSY   = 1;
+  localparam int STATUS_BIST_DONE   = 2;
+  localparam int STATUS_BIST_FAIL   = 3;
+  localparam int STATUS_REFUSED     = 4;
+  localparam int STATUS_WGT_PENDING = 5;
+
+  localparam int LITE_TIMEOUT   = 4000;
+  localparam int RESULT_TIMEOUT = 60000;
+  localparam int BIST_MIN       = 2560;
+
+  // =========================================================================
+  // Design ports
+  // =========================================================================
+  logic         core_clk       = 1'b0;
+  logic         core_rst_n     = 1'b0;
+  logic [255:0] s_axis_tdata   = '0;
+  logic [3:0]   s_axis_tuser   = '0;
+  logic         s_axis_tlast   = 1'b0;
+  logic         s_axis_tvalid  = 1'b0;
+  wire          s_axis_tready;
+  wire  [63:0]  m_axis_tdata;
+  wire          m_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready  = 1'b1;
+  logic [511:0] dl_in_data     = '0;
+  logic         dl_in_valid    = 1'b0;
+  wire  [511:0] dl_out_data;
+  wire          dl_out_valid;
+  wire          s_axil_aclk;
+  logic         s_axil_aresetn = 1'b0;
+  logic [15:0]  s_axil_awaddr  = '0;
+  logic         s_axil_awvalid = 1'b0;
+  wire          s_axil_awready;
+  logic [31:0]  s_axil_wdata   = '0;
+  logic         s_axil_wvalid  = 1'b0;
+  wire          s_axil_wready;
+  wire  [1:0]   s_axil_bresp;
+  wire          s_axil_bvalid;
+  logic         s_axil_bready  = 1'b0;
+  logic [15:0]  s_axil_araddr  = '0;
+  logic         s_axil_arvalid = 1'b0;
+  wire          s_axil_arready;
+  wire  [31:0]  s_axil_rdata;
+  wire  [1:0]   s_axil_rresp;
+  wire          s_axil_rvalid;
+  logic         s_axil_rready  = 1'b0;
+  logic         scan_clk       = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic         test_mode      = 1'b0;
+  logic [39:0]  scan_in        = '0;
+  wire  [39:0]  scan_out;
+
+  bse_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .dl_in_data     (dl_in_data),
+    .dl_in_valid    (dl_in_valid),
+    .dl_out_data    (dl_out_data),
+    .dl_out_valid   (dl_out_valid),
+    .s_axil_aclk    (s_axil_aclk),
+    .s_axil_aresetn (s_axil_aresetn),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // =========================================================================
+  // Outputs as they stand late in each cycle
+  // =========================================================================
+  // Waits on a forwarded or gated clock resume in no fixed order against the
+  // design's update at that edge, so the bench reads outputs only through these
+  // copies, taken a quarter period before the next rising edge.
+  logic         ingest_ready   = 1'b0;
+  logic [63:0]  result_data    = '0;
+  logic         result_last    = 1'b0;
+  logic         result_valid   = 1'b0;
+  logic [511:0] downlink_data  = '0;
+  logic         downlink_valid = 1'b0;
+  logic [39:0]  scan_sample    = '0;
+  logic         awready_seen   = 1'b0;
+  logic         wready_seen    = 1'b0;
+  logic         arready_seen   = 1'b0;
+  logic         bvalid_seen    = 1'b0;
+  logic [1:0]   bresp_seen     = '0;
+  logic         rvalid_seen    = 1'b0;
+  logic [1:0]   rresp_seen     = '0;
+  logic [31:0]  rdata_seen     = '0;
+
+  initial forever begin
+    @(posedge core_clk);
+    #(period_ns * 0.75);
+    ingest_ready   <= s_axis_tready;
+    result_data    <= m_axis_tdata;
+    result_last    <= m_axis_tlast;
+    result_valid   <= m_axis_tvalid;
+    downlink_data  <= dl_out_data;
+    downlink_valid <= dl_out_valid;
+    scan_sample    <= scan_out;
+  end
+
+  initial forever begin
+    @(posedge s_axil_aclk);
+    #(period_ns * 1.75);
+    awready_seen <= s_axil_awready;
+    wready_seen  <= s_axil_wready;
+    arready_seen <= s_axil_arready;
+    bvalid_seen  <= s_axil_bvalid;
+    bresp_seen   <= s_axil_bresp;
+    rvalid_seen  <= s_axil_rvalid;
+    rresp_seen   <= s_axil_rresp;
+    rdata_seen   <= s_axil_rdata;
+  end
+
+  // =========================================================================
+  // Run state
+  // =========================================================================
+  string        test_name       = "";
+  real          period_ns       = 0.9042;
+  int           seed            = 1;
+  int           errors          = 0;
+  bit           run_started     = 1'b0;
+  longint       cycle           = 0;
+  longint       watchdog_cycles = 200000;
+  int           lite_edges      = 0;
+
+  logic [255:0] run_data [0:RUN_WORDS-1];
+  logic [259:0] snapshot_beats  [0:LIBRARY_BEATS-1];
+  logic [127:0] weights  [0:1023];
+
+  int           play_count      = 0;
+  int           expected_count  = 0;
+  logic [15:0]  sector_mask     = '0;
+  int           update_count    = 0;
+  logic [63:0]  history_valid   = '0;
+  logic [63:0]  final_registers = '0;
+
+  // Results side
+  int           expected_index  = 0;
+  int           beat_in_set     = 0;
+  int           core_segment    = 0;
+  logic [31:0]  previous_power  = '0;
+  logic [6:0]   previous_beam   = '0;
+  longint       tlast_cycle [0:MAX_SETS-1];
+  int           worst_latency   = 0;
+  bit           tready_pattern  = 1'b0;
+  int           tready_hold     = 0;
+  bit [7:0]     hold_taken      = '0;
+  logic [63:0]  held_data       = '0;
+  logic         held_last       = 1'b0;
+  logic         held_pending    = 1'b0;
+
+  // Ingest side
+  longint       accepted_beats  = 0;
+  int           tlast_pointer   = 0;
+  int           entry_beats     = 0;
+  longint       last_accept     = 0;
+  longint       stall_cycles    = 0;
+  bit           count_stalls    = 1'b0;
+  bit           gaps_enabled    = 1'b0;
+  bit           tables_running  = 1'b0;
+
+  // Reset mirrors, one bit a sampling edge
+  logic [2:0]   core_pin_delay  = '0;
+  logic [2:0]   lite_pin_delay  = '0;
+  bit           core_quiet_seen = 1'b0;
+  realtime      core_act_time   = 0.0;
+  int           core_resets     = 0;
+
+  // AXI4-Lite master
+  realtime      write_edge_time = -1.0;
+  realtime      read_edge_time  = -1.0;
+  bit           write_busy      = 1'b0;
+  bit           read_busy       = 1'b0;
+  bit           write_pending   = 1'b0;
+  bit           read_pending    = 1'b0;
+  int           write_idle      = 0;
+  int           read_idle       = 0;
+  int           read_delay_max  = 0;
+  bit           reset_after_aw  = 1'b0;
+  realtime      read_ar_time    = 0.0;
+  realtime      read_r_time     = 0.0;
+  longint       read_ar_cycle   = 0;
+  bit           read_ar_done    = 1'b0;
+
+  // Downlink mirror
+  logic [511:0] dl_data_d1      = '0;
+  logic [511:0] dl_data_d2      = '0;
+  logic         dl_valid_d1     = 1'b0;
+  logic         dl_valid_d2     = 1'b0;
+
+  // =========================================================================
+  // Reporting
+  // =========================================================================
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("[%0d ns] ERROR: %s", $time, message);
+    if (errors >= 20)
+      finish_run();
+  endtask
+
+  // =========================================================================
+  // Clocks, watchdog
+  // =========================================================================
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9042;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(period_ns / 2.0) core_clk = ~core_clk;
+      /* verilator lint_on ZERODLY */
+    end
+  end
+
+  // scan_clk starts off the core_clk grid, so no two clock edges share a time step
+  initial begin
+    #0.113;
+    forever #2.5 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Drives land a quarter core period after the rising edge, clear of every
+  // clock edge.
+  task automatic core_step();
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic lite_step();
+    @(posedge s_axil_aclk);
+    #(period_ns / 4.0);
+  endtask
+
+  initial begin
+    while (cycle < watchdog_cycles)
+      core_step();
+    fail($sformatf("watchdog: %0d core cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  // =========================================================================
+  // Case data access
+  // =========================================================================
+  function automatic logic [63:0] play_entry_word(input int index);
+    return run_data[RUN_PLAY + index][63:0];
+  endfunction
+
+  function automatic logic [63:0] expected_beat(input int set, input int rank);
+    logic [255:0] line;
+    line = run_data[RUN_EXPECT + 3 * set + rank / 4];
+    return line[64 * (rank % 4) +: 64];
+  endfunction
+
+  function automatic logic [127:0] expected_info(input int set);
+    return run_data[RUN_EXPECT + 3 * set + 2][127:0];
+  endfunction
+
+  function automatic int set_tlast_index(input int set);
+    logic [127:0] info;
+    info = expected_info(set);
+    return int'(info[63:32]);
+  endfunction
+
+  function automatic int set_segment(input int set);
+    logic [127:0] info;
+    info = expected_info(set);
+    return int'(info[71:64]);
+  endfunction
+
+  function automatic bit set_loose(input int set);
+    logic [127:0] info;
+    info = expected_info(set);
+    return info[72];
+  endfunction
+
+  function automatic int set_entry(input int set);
+    logic [127:0] info;
+    info = expected_info(set);
+    return int'(info[95:80]);
+  endfunction
+
+  function automatic logic [7:0] set_sequence(input int set);
+    logic [63:0] beat;
+    beat = expected_beat(set, 0);
+    return beat[55:48];
+  endfunction
+
+  function automatic logic [31:0] table_entry(input int set, input int entry);
+    logic [255:0] line;
+    line = run_data[RUN_TABLE + 32 * set + entry / 8];
+    return line[32 * (entry % 8) +: 32];
+  endfunction
+
+  function automatic logic [31:0] history_entry_word(input int entry, input int word);
+    logic [255:0] line;
+    line = run_data[RUN_HISTORY + entry];
+    return line[32 * word +: 32];
+  endfunction
+
+  function automatic logic [31:0] history_from_beat(input logic [63:0] beat);
+    return {beat[38:32], beat[43:40], beat[31:11]};
+  endfunction
+
+  // =========================================================================
+  // Reset mirrors
+  // =========================================================================
+  always @(posedge core_clk) begin
+    if (!core_rst_n && core_pin_delay[0] == 1'b0 && core_pin_delay[1] == 1'b1)
+      core_act_time <= $realtime;
+    core_pin_delay <= {core_pin_delay[1:0], core_rst_n};
+  end
+
+  always @(posedge s_axil_aclk) begin
+    lite_pin_delay <= {lite_pin_delay[1:0], s_axil_aresetn};
+    lite_edges     <= lite_edges + 1;
+  end
+
+  // core_clk outputs held low through a core reset
+  always @(posedge core_clk) begin
+    if (run_started && core_pin_delay == 3'b000) begin
+      if (ingest_ready !== 1'b0)
+        fail("s_axis_tready high during core reset");
+      if (result_valid !== 1'b0)
+        fail("m_axis_tvalid high during core reset");
+    end
+  end
+
+  // lite outputs held low through a lite reset
+  always @(posedge s_axil_aclk) begin
+    if (run_started && lite_pin_delay == 3'b000) begin
+      if (awready_seen !== 1'b0 || wready_seen !== 1'b0 || arready_seen !== 1'b0)
+        fail("AXI4-Lite ready high during lite reset");
+      if (bvalid_seen !== 1'b0 || rvalid_seen !== 1'b0)
+        fail("AXI4-Lite response valid during lite reset");
+    end
+  end
+
+  // =========================================================================
+  // Downlink bus and scan outputs
+  // =========================================================================
+  always @(posedge core_clk) begin
+    if (cycle >= 3) begin
+      if (downlink_data !== dl_data_d2 || downlink_valid !== dl_valid_d2)
+        fail($sformatf("downlink bus %h/%b, two cycles earlier in %h/%b", downlink_data[31:0],
+                       downlink_valid, dl_data_d2[31:0], dl_valid_d2));
+    end
+    if (run_started && scan_sample !== '0)
+      fail($sformatf("scan_out %h outside test mode", scan_sample));
+    dl_data_d1  <= dl_in_data;
+    dl_data_d2  <= dl_data_d1;
+    dl_valid_d1 <= dl_in_valid;
+    dl_valid_d2 <= dl_valid_d1;
+  end
+
+  initial forever begin
+    core_step();
+    for (int k = 0; k < 16; k++)
+      dl_in_data[32 * k +: 32] = $urandom;
+    dl_in_valid = 1'($urandom_range(1, 0));
+  end
+
+  // =========================================================================
+  // Results stream
+  // =========================================================================
+  task automatic check_structure(input logic [63:0] beat, input logic [127:0] info,
+                                 input logic [7:0] sequence_number, input int rank);
+    bit found;
+    if (beat[39] !== 1'b0 || beat[47:44] !== 4'h0 || beat[63:59] !== 5'h0)
+      fail($sformatf("result %h has reserved bits set", beat));
+    if (beat[58:56] != 3'(rank))
+      fail($sformatf("result %h carries rank %0d, expected %0d", beat, beat[58:56], rank));
+    if (beat[55:48] != sequence_number)
+      fail($sformatf("result %h carries sequence %0d, expected %0d", beat, beat[55:48], sequence_number));
+    found = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (info[8 * k + 4 +: 4] == beat[38:35] && info[8 * k +: 4] == beat[43:40])
+        found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("result %h names a beam or subband outside the picks %h", beat, info[31:0]));
+    if (rank > 0) begin
+      if (beat[31:0] > previous_power
+          || (beat[31:0] == previous_power && beat[38:32] <= previous_beam))
+        fail($sformatf("result %h out of rank order", beat));
+    end
+  endtask
+
+  task automatic take_result(input logic [63:0] beat, input logic last);
+    logic [63:0]  expected;
+    logic [127:0] info;
+    int           latency;
+    if (expected_index >= expected_count) begin
+      fail($sformatf("unexpected result beat %h", beat));
+      return;
+    end
+    info     = expected_info(expected_index);
+    expected = expected_beat(expected_index, beat_in_set);
+    if (set_segment(expected_index) != core_segment)
+      fail($sformatf("result set %0d arrived after its core reset", expected_index));
+    if (info[72]) begin
+      check_structure(beat, info, set_sequence(expected_index), beat_in_set);
+    end else if (beat !== expected) begin
+      fail($sformatf("set %0d rank %0d: result %h, expected %h",
+                     expected_index, beat_in_set, beat, expected));
+    end
+    if (last !== (beat_in_set == 7))
+      fail($sformatf("set %0d rank %0d: tlast %b", expected_index, beat_in_set, last));
+    previous_power = beat[31:0];
+    previous_beam  = beat[38:32];
+    if (beat_in_set == 7) begin
+      latency = int'(cycle + 1 - tlast_cycle[expected_index]);
+      $display("set %0d: tlast at cycle %0d, last result at cycle %0d, latency %0d",
+               expected_index, tlast_cycle[expected_index], cycle + 1, latency);
+      if (latency > worst_latency)
+        worst_latency = latency;
+      expected_index++;
+      beat_in_set = 0;
+    end else begin
+      beat_in_set++;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (run_started) begin
+      if (core_pin_delay == 3'b000 && !core_quiet_seen) begin
+        core_quiet_seen = 1'b1;
+        core_segment++;
+        beat_in_set = 0;
+        while (expected_index < expected_count && set_segment(expected_index) < core_segment)
+          expected_index++;
+        if (tlast_pointer < expected_index)
+          tlast_pointer = expected_index;
+      end
+      if (core_rst_n)
+        core_quiet_seen = 1'b0;
+
+      if (held_pending && core_pin_delay == 3'b111 && core_rst_n) begin
+        if (result_valid !== 1'b1 || result_data !== held_data || result_last !== held_last)
+          fail("result beat changed or withdrawn while m_axis_tready was low");
+      end
+      if (result_valid === 1'b1 && m_axis_tready)
+        take_result(result_data, result_last);
+      held_pending = result_valid === 1'b1 && !m_axis_tready;
+      held_data    = result_data;
+      held_last    = result_last;
+    end
+  end
+
+  // backpressure: long holds at set boundaries, short ones inside sets
+  initial forever begin
+    core_step();
+    if (tready_pattern) begin
+      if (tready_hold > 0) begin
+        tready_hold--;
+        m_axis_tready = 1'b0;
+      end else if ((expected_index == 1 || expected_index == 3) && result_valid === 1'b1
+                   && beat_in_set == 0 && !hold_taken[expected_index]) begin
+        hold_taken[expected_index] = 1'b1;
+        tready_hold = (expected_index == 1) ? 4000 : 900;
+        m_axis_tready = 1'b0;
+      end else if (expected_index == 2 && beat_in_set == 0 && !hold_taken[0]) begin
+        hold_taken[0] = 1'b1;
+        tready_hold = 1500;
+        m_axis_tready = 1'b0;
+      end else begin
+        m_axis_tready = ($urandom_range(4, 0) != 0);
+      end
+    end
+  end
+
+  task automatic wait_sets(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (expected_index < count) begin
+      core_step();
+      waited++;
+      if (waited > RESULT_TIMEOUT) begin
+        fail($sformatf("%s: %0d of %0d result sets after %0d cycles",
+                       what, expected_index, count, waited));
+        finish_run();
+      end
+    end
+  endtask
+
+  // =========================================================================
+  // Ingest
+  // =========================================================================
+  always @(posedge core_clk) begin
+    if (count_stalls && s_axis_tvalid && ingest_ready !== 1'b1)
+      stall_cycles++;
+  end
+
+  task automatic note_accept();
+    last_accept = cycle;
+    while (tlast_pointer < expected_count && longint'(set_tlast_index(tlast_pointer)) == accepted_beats) begin
+      tlast_cycle[tlast_pointer] = cycle;
+      tlast_pointer++;
+    end
+    accepted_beats++;
+    entry_beats++;
+  endtask
+
+  function automatic int gap_before(input int beat);
+    int position;
+    if (!gaps_enabled)
+      return 0;
+    position = beat % 64;
+    if (position >= 60 || position == 0)
+      return ($urandom_range(1, 0) != 0) ? $urandom_range(7, 1) : 0;
+    if (beat == 517)
+      return 300;
+    return ($urandom_range(3, 0) == 0) ? $urandom_range(4, 1) : 0;
+  endfunction
+
+  // Starts a quarter period after a core_clk edge and returns a quarter period
+  // after the edge that took the last beat, so entries can follow back to back.
+  task automatic play_entry(input int index);
+    logic [63:0]  entry;
+    logic [259:0] sample;
+    int           snapshot;
+    int           first;
+    int           count;
+    int           beat;
+    int           gap;
+    int           waited;
+    entry       = play_entry_word(index);
+    snapshot    = int'(entry[7:0]);
+    first       = int'(entry[17:8]);
+    count       = int'(entry[28:18]);
+    entry_beats = 0;
+    for (int k = 0; k < count; k++) begin
+      beat = (first + k) % 1024;
+      gap  = gap_before(beat);
+      if (gap > 0) begin
+        s_axis_tvalid <= 1'b0;
+        for (int g = 0; g < gap; g++) begin
+          for (int w = 0; w < 8; w++)
+            s_axis_tdata[32 * w +: 32] <= $urandom;
+          s_axis_tuser <= 4'($urandom);
+          s_axis_tlast <= 1'($urandom);
+          core_step();
+        end
+      end
+      sample = snapshot_beats[1024 * snapshot + beat];
+      s_axis_tdata  <= sample[255:0];
+      s_axis_tuser  <= sample[259:256];
+      s_axis_tlast  <= entry[29] && (k == count - 1);
+      s_axis_tvalid <= 1'b1;
+      waited = 0;
+      do begin
+        core_step();
+        waited++;
+        if (waited > RESULT_TIMEOUT) begin
+          fail($sformatf("ingest stalled for %0d cycles at entry %0d beat %0d", waited, index, beat));
+          finish_run();
+        end
+      end while (ingest_ready !== 1'b1);
+      note_accept();
+    end
+    s_axis_tvalid <= 1'b0;
+    s_axis_tlast  <= 1'b0;
+  endtask
+
+  task automatic idle_ingest();
+    s_axis_tvalid <= 1'b0;
+    s_axis_tlast  <= 1'b0;
+  endtask
+
+  // =========================================================================
+  // AXI4-Lite master
+  // =========================================================================
+  // Tasks begin at the lite edge where the previous transfer on their channel
+  // ended, so back-to-back accesses leave no idle cycle.
+  always @(posedge s_axil_aclk) begin
+    write_idle <= write_pending ? 0 : write_idle + 1;
+    read_idle  <= read_pending ? 0 : read_idle + 1;
+    if (run_started && s_axil_aresetn && lite_pin_delay == 3'b111) begin
+      if (bvalid_seen === 1'b1 && write_idle >= 2)
+        fail("s_axil_bvalid with no write outstanding");
+      if (rvalid_seen === 1'b1 && read_idle >= 2)
+        fail("s_axil_rvalid with no read outstanding");
+    end
+  end
+
+  task automatic lite_align();
+    write_edge_time = $realtime;
+    read_edge_time  = $realtime;
+  endtask
+
+  task automatic lite_write(input logic [15:0] address, input logic [31:0] data,
+                            output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    bit finished;
+    int waited;
+    while (write_busy)
+      lite_step();
+    write_busy = 1'b1;
+    if ($realtime != write_edge_time)
+      lite_step();
+    s_axil_awaddr  <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata   <= data;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_bready  <= 1'b1;
+    write_pending = 1'b1;
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    finished      = 1'b0;
+    response      = RESP_NONE;
+    waited        = 0;
+    while (!finished) begin
+      lite_step();
+      waited++;
+      if (!s_axil_aresetn) begin
+        finished = 1'b1;
+      end else begin
+        if (bvalid_seen === 1'b1) begin
+          if (!(address_done && data_done))
+            fail($sformatf("write %h: bvalid before the address and data were taken", address));
+          response = bresp_seen;
+          finished = 1'b1;
+        end
+        if (!address_done && awready_seen === 1'b1)
+          address_done = 1'b1;
+        if (!data_done && wready_seen === 1'b1)
+          data_done = 1'b1;
+        if (address_done)
+          s_axil_awvalid <= 1'b0;
+        if (data_done)
+          s_axil_wvalid <= 1'b0;
+        if (reset_after_aw && address_done && data_done) begin
+          reset_after_aw = 1'b0;
+          s_axil_aresetn <= 1'b0;
+        end
+        if (waited > LITE_TIMEOUT) begin
+          fail($sformatf("write %h: no response", address));
+          finished = 1'b1;
+        end
+      end
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    s_axil_bready  <= 1'b0;
+    write_pending   = 1'b0;
+    write_edge_time = $realtime;
+    write_busy      = 1'b0;
+  endtask
+
+  task automatic lite_read(input logic [15:0] address, output logic [31:0] data,
+                           output logic [1:0] response);
+    bit address_done;
+    bit finished;
+    int waited;
+    int delay;
+    logic [33:0] seen;
+    while (read_busy)
+      lite_step();
+    read_busy = 1'b1;
+    if ($realtime != read_edge_time)
+      lite_step();
+    delay = (read_delay_max > 0) ? $urandom_range(read_delay_max, 0) : 0;
+    s_axil_araddr  <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready  <= (delay == 0);
+    read_pending = 1'b1;
+    read_ar_done = 1'b0;
+    address_done = 1'b0;
+    finished     = 1'b0;
+    response     = RESP_NONE;
+    data         = '0;
+    seen         = '0;
+    waited       = 0;
+    while (!finished) begin
+      lite_step();
+      waited++;
+      if (!s_axil_aresetn) begin
+        finished = 1'b1;
+      end else begin
+        if (rvalid_seen === 1'b1) begin
+          if (!address_done)
+            fail($sformatf("read %h: rvalid before the address was taken", address));
+          if (read_r_time < read_ar_time)
+            read_r_time = $realtime;
+          if (seen[33] && seen[31:0] !== rdata_seen)
+            fail($sformatf("read %h: rdata changed while rready was low", address));
+          seen = {1'b1, rresp_seen[0], rdata_seen};
+          if (s_axil_rready) begin
+            response = rresp_seen;
+            data     = rdata_seen;
+            finished = 1'b1;
+          end else if (delay > 0) begin
+            delay--;
+            if (delay == 0)
+              s_axil_rready <= 1'b1;
+          end
+        end
+        if (!address_done && arready_seen === 1'b1) begin
+          address_done   = 1'b1;
+          read_ar_done   = 1'b1;
+          read_ar_time   = $realtime;
+          read_ar_cycle  = cycle;
+          s_axil_arvalid <= 1'b0;
+        end
+        if (waited > LITE_TIMEOUT) begin
+          fail($sformatf("read %h: no response", address));
+          finished = 1'b1;
+        end
+      end
+    end
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready  <= 1'b0;
+    read_pending   = 1'b0;
+    read_edge_time = $realtime;
+    read_busy      = 1'b0;
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] data,
+                              input logic [1:0] expected);
+    logic [1:0] response;
+    lite_write(address, data, response);
+    if (response !== expected)
+      fail($sformatf("write %h: response %b, expected %b", address, response, expected));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] value,
+                             input logic [31:0] mask, input logic [1:0] expected);
+    logic [31:0] data;
+    logic [1:0]  response;
+    lite_read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("read %h: response %b, expected %b", address, response, expected));
+    else if (expected == RESP_OKAY && (data & mask) !== (value & mask))
+      fail($sformatf("read %h: %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] response;
+    lite_read(REG_STATUS, status, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("STATUS read: response %b", response));
+  endtask
+
+  // =========================================================================
+  // Weights
+  // =========================================================================
+  task automatic load_word(input int partition, input int address, input logic [127:0] word,
+                           input bit shuffle);
+    int order [5];
+    int pick;
+    int swap;
+    for (int k = 0; k < 5; k++)
+      order[k] = k;
+    if (shuffle) begin
+      for (int k = 4; k > 0; k--) begin
+        pick = $urandom_range(k, 0);
+        swap = order[k];
+        order[k] = order[pick];
+        order[pick] = swap;
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      if (order[k] == 0)
+        expect_write(REG_WGT_ADDR, {22'h0, 2'(partition), 8'(address)}, RESP_OKAY);
+      else
+        expect_write(REG_WGT_LANE + 16'(4 * (order[k] - 1)), word[32 * (order[k] - 1) +: 32],
+                     RESP_OKAY);
+    end
+    expect_write(REG_WGT_COMMIT, $urandom, RESP_OKAY);
+  endtask
+
+  task automatic load_updates(input int phase, input bit shuffle);
+    logic [255:0] update;
+    for (int u = 0; u < update_count; u++) begin
+      update = run_data[RUN_UPDATE + u];
+      if (int'(update[143:140]) == phase)
+        load_word(int'(update[137:136]), int'(update[135:128]), update[127:0], shuffle);
+    end
+  endtask
+
+  task automatic load_weights(input bit shuffle);
+    for (int sector = 0; sector < 16; sector++) begin
+      if (sector_mask[sector]) begin
+        for (int partition = 0; partition < 4; partition++)
+          for (int address = 16 * sector; address < 16 * sector + 16; address++)
+            load_word(partition, address, weights[256 * partition + address], shuffle);
+      end
+    end
+    load_updates(0, shuffle);
+  endtask
+
+  // =========================================================================
+  // Register checks
+  // =========================================================================
+  task automatic check_history(input int entry);
+    for (int word = 0; word < 8; word++)
+      expect_read(REG_HISTORY + 16'(32 * entry + 4 * word), history_entry_word(entry, word),
+                  '1, RESP_OKAY);
+  endtask
+
+  task automatic check_final();
+    logic [31:0] status;
+    wait_sets(expected_count, "end of run");
+    repeat (32) core_step();
+    read_status(status);
+    if (status !== final_registers[31:0])
+      fail($sformatf("final STATUS %h, expected %h", status, final_registers[31:0]));
+    expect_read(REG_HIST_COUNT, {16'h0, final_registers[47:32]}, '1, RESP_OKAY);
+    for (int entry = 0; entry < 64; entry++) begin
+      if (history_valid[entry])
+        check_history(entry);
+    end
+    if (expected_count > 0) begin
+      for (int k = 0; k < 16; k++) begin
+        int entry;
+        entry = $urandom_range(255, 0);
+        expect_read(REG_SECTOR + 16'(4 * entry), table_entry(expected_count - 1, entry), '1,
+                    RESP_OKAY);
+      end
+    end
+  endtask
+
+  // Sector reads may see the table of the latest finished coarse stage or, just
+  // after a tlast, the one before it.
+  task automatic check_tables_during();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          entry;
+    int          done_before;
+    int          done_after;
+    int          set;
+    int          word;
+    bit          match;
+    while (tables_running) begin
+      entry  = $urandom_range(255, 0);
+      done_before = tlast_pointer;
+      lite_read(REG_SECTOR + 16'(4 * entry), data, response);
+      done_after  = tlast_pointer;
+      if (response !== RESP_OKAY)
+        fail($sformatf("sector %0d read during traffic: response %b", entry, response));
+      else if (done_before > 1 || (done_before == 1 && cycle - tlast_cycle[0] >= 1000)) begin
+        match = 1'b0;
+        for (int k = done_before - 2; k < done_after; k++) begin
+          if (k >= 0 && (k >= done_before - 1 || cycle - tlast_cycle[done_before - 1] < 1000))
+            if (table_entry(k, entry) === data)
+              match = 1'b1;
+        end
+        if (!match)
+          fail($sformatf("sector %0d read during traffic: %h matches no finished table",
+                         entry, data));
+      end
+      if (expected_index > 0) begin
+        set  = $urandom_range(expected_index - 1, 0);
+        word = $urandom_range(7, 0);
+        if (!set_loose(set)) begin
+          expect_read(REG_HISTORY + 16'(32 * (int'(set_sequence(set)) % 64) + 4 * word),
+                      history_from_beat(expected_beat(set, word)), '1, RESP_OKAY);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] value;
+    logic [15:0] unmapped [12];
+    logic [15:0] read_only [8];
+
+    unmapped  = '{16'h0014, 16'h0018, 16'h001C, 16'h0028, 16'h002C, 16'h0040,
+                  16'h0100, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h2800, 16'hFFFC};
+    read_only = '{REG_ID, REG_STATUS, REG_BIST_FAIL, REG_HIST_COUNT, 16'h1000, 16'h13FC,
+                  16'h2000, 16'h27FC};
+
+    expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+    for (int low = 1; low < 4; low++)
+      expect_read(REG_ID + 16'(low), ID_VALUE, '1, RESP_OKAY);
+    expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_HIST_COUNT, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_BIST_FAIL, 32'h0, '1, RESP_OKAY);
+
+    foreach (unmapped[k]) begin
+      expect_read(unmapped[k], 32'h0, 32'h0, RESP_DECERR);
+      expect_write(unmapped[k], $urandom, RESP_DECERR);
+    end
+    foreach (read_only[k])
+      expect_write(read_only[k], $urandom, RESP_DECERR);
+    expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+    expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_HIST_COUNT, 32'h0, '1, RESP_OKAY);
+
+    expect_write(REG_WGT_ADDR, 32'hFFFF_FFFF, RESP_OKAY);
+    expect_read(REG_WGT_ADDR, 32'h0000_03FF, '1, RESP_OKAY);
+    for (int lane = 0; lane < 4; lane++) begin
+      value = $urandom;
+      expect_write(REG_WGT_LANE + 16'(4 * lane) + 16'(lane), value, RESP_OKAY);
+      expect_read(REG_WGT_LANE + 16'(4 * lane), value, '1, RESP_OKAY);
+    end
+    value = 32'($urandom_range(1023, 0));
+    expect_write(REG_WGT_ADDR + 16'h3, value, RESP_OKAY);
+    expect_read(REG_WGT_ADDR, value, '1, RESP_OKAY);
+
+    // reads of write-only registers: any response, as long as one comes
+    lite_read(REG_BIST_CTRL, data, response);
+    if (response === RESP_NONE)
+      fail("BIST_CTRL read: no response");
+    lite_read(REG_WGT_COMMIT, data, response);
+    if (response === RESP_NONE)
+      fail("WGT_COMMIT read: no response");
+    expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+  task automatic core_reset_pulse(input int which);
+    logic [31:0]  data;
+    logic [1:0]   response;
+    logic [255:0] update;
+    bit           found;
+
+    // read of a core register in flight when the reset starts
+    read_r_time  = 0.0;
+    read_ar_done = 1'b0;
+    fork
+      lite_read(REG_HISTORY, data, response);
+      begin
+        wait (read_ar_done);
+        core_step();
+        core_rst_n <= 1'b0;
+      end
+    join
+    wait (core_pin_delay == 3'b000);
+    if (response === RESP_OKAY && read_r_time > core_act_time + 2.0 * period_ns)
+      fail("read in flight at the core reset answered OKAY after the reset began");
+    else if (response !== RESP_OKAY && response !== RESP_SLVERR)
+      fail($sformatf("read in flight at the core reset: response %b", response));
+
+    // core targets refuse, lite targets answer
+    expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+    expect_read(REG_STATUS, 32'h0, 32'h0, RESP_SLVERR);
+    expect_read(REG_HIST_COUNT, 32'h0, 32'h0, RESP_SLVERR);
+    expect_read(REG_SECTOR + 16'h0104, 32'h0, 32'h0, RESP_SLVERR);
+    if (which == 0) begin
+      found = 1'b0;
+      for (int u = 0; u < update_count; u++) begin
+        update = run_data[RUN_UPDATE + u];
+        if (update[143:140] == 4'd2) begin
+          found = 1'b1;
+          expect_write(REG_WGT_ADDR, {22'h0, update[137:136], update[135:128]}, RESP_OKAY);
+          for (int lane = 3; lane >= 0; lane--)
+            expect_write(REG_WGT_LANE + 16'(4 * lane), update[32 * lane +: 32], RESP_OKAY);
+          expect_write(REG_WGT_COMMIT, 32'h1, RESP_SLVERR);
+          expect_read(REG_WGT_LANE + 16'h8, update[95:64], '1, RESP_OKAY);
+        end
+      end
+      if (!found)
+        fail("core_reset case has no staged word");
+      expect_write(REG_BIST_CTRL, 32'h1, RESP_SLVERR);
+    end
+    repeat (40) core_step();
+
+    // release, then a core access in the first lite cycle after it
+    core_rst_n <= 1'b1;
+    repeat (2) core_step();
+    lite_step();
+    lite_align();
+    if (which == 0) begin
+      expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+    end else begin
+      fork
+        expect_write(REG_WGT_COMMIT, 32'h1, RESP_OKAY);
+        expect_read(REG_HIST_COUNT, 32'h0, '1, RESP_OKAY);
+      join
+    end
+    core_resets++;
+    core_step();
+  endtask
+
+  // Commit a word, then reset the lite side right after the commit is taken.
+  task automatic lite_reset_pulse();
+    logic [255:0] update;
+    logic [31:0]  data;
+    logic [1:0]   read_response;
+    logic [1:0]   response;
+    logic [31:0]  status;
+    int           edges;
+    int           polls;
+
+    update = '0;
+    for (int u = 0; u < update_count; u++)
+      if (run_data[RUN_UPDATE + u][143:140] == 4'd1)
+        update = run_data[RUN_UPDATE + u];
+    expect_write(REG_WGT_ADDR, {22'h0, update[137:136], update[135:128]}, RESP_OKAY);
+    for (int lane = 0; lane < 4; lane++)
+      expect_write(REG_WGT_LANE + 16'(4 * lane), update[32 * lane +: 32], RESP_OKAY);
+
+    fork
+      lite_read(REG_HISTORY + 16'h0040, data, read_response);
+      begin
+        reset_after_aw = 1'b1;
+        lite_write(REG_WGT_COMMIT, 32'h1, response);
+        if (response !== RESP_NONE && response !== RESP_OKAY)
+          fail($sformatf("WGT_COMMIT at the lite reset: response %b", response));
+      end
+    join
+
+    edges = 0;
+    while (edges < 12) begin
+      lite_step();
+      edges++;
+    end
+    s_axil_aresetn <= 1'b1;
+    repeat (2) lite_step();
+    lite_align();
+    fork
+      expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+      expect_write(REG_WGT_LANE + 16'h4, 32'h1234_5678, RESP_OKAY);
+    join
+    expect_read(REG_WGT_ADDR, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_WGT_LANE, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_WGT_LANE + 16'h4, 32'h1234_5678, '1, RESP_OKAY);
+    expect_read(REG_WGT_LANE + 16'h8, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_WGT_LANE + 16'hC, 32'h0, '1, RESP_OKAY);
+
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_WGT_PENDING] && polls < 100);
+    if (status[STATUS_WGT_PENDING])
+      fail("wgt_pending stays set after the lite reset");
+  endtask
+
+  // =========================================================================
+  // BIST
+  // =========================================================================
+  task automatic bist_refused_during(input int index);
+    logic [31:0] status;
+    fork
+      play_entry(index);
+      begin
+        while (entry_beats < 300)
+          core_step();
+        expect_write(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+        read_status(status);
+        if (!status[STATUS_REFUSED] || status[STATUS_BIST_BUSY] || !status[STATUS_BUSY])
+          fail($sformatf("BIST start during ingest: STATUS %h", status));
+      end
+    join
+    idle_ingest();
+    expect_write(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+    read_status(status);
+    if (!status[STATUS_REFUSED] || status[STATUS_BIST_BUSY] || !status[STATUS_BUSY])
+      fail($sformatf("BIST start during a pass: STATUS %h", status));
+  endtask
+
+  task automatic bist_before(input int index);
+    logic [31:0] status;
+    longint      start_cycle;
+    longint      busy_cycle;
+    int          polls;
+
+    wait_sets(expected_index_for_entry(index), "before BIST");
+    repeat (64) core_step();
+    read_status(status);
+    if (status[STATUS_BUSY] || !status[STATUS_REFUSED] || status[STATUS_BIST_DONE])
+      fail($sformatf("idle before BIST: STATUS %h", status));
+    expect_write(REG_BIST_CTRL, 32'h0, RESP_OKAY);
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] || !status[STATUS_REFUSED])
+      fail($sformatf("BIST_CTRL write of 0 changed STATUS to %h", status));
+
+    expect_write(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+    start_cycle = cycle;
+    read_status(status);
+    busy_cycle = read_ar_cycle;
+    if (!status[STATUS_BIST_BUSY] || status[STATUS_REFUSED] || status[STATUS_BIST_DONE])
+      fail($sformatf("BIST start when idle: STATUS %h", status));
+
+    last_accept = 0;
+    core_step();
+    fork
+      play_entry(index);
+      begin
+        polls = 0;
+        do begin
+          read_status(status);
+          if (status[STATUS_BIST_BUSY])
+            busy_cycle = read_ar_cycle;
+          polls++;
+        end while (status[STATUS_BIST_BUSY] && polls < 20000);
+        if (status[STATUS_BIST_BUSY])
+          fail("BIST never finished");
+      end
+    join
+    idle_ingest();
+    if (last_accept <= busy_cycle)
+      fail($sformatf("beat taken at cycle %0d while BIST was busy at cycle %0d",
+                     last_accept, busy_cycle));
+    if (last_accept < start_cycle + BIST_MIN)
+      fail($sformatf("beat taken %0d cycles after the BIST start", last_accept - start_cycle));
+    $display("BIST ran about %0d core cycles", busy_cycle - start_cycle);
+
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || status[STATUS_BIST_BUSY]
+        || status[STATUS_REFUSED])
+      fail($sformatf("after BIST: STATUS %h", status));
+    expect_read(REG_BIST_FAIL, 32'h0, '1, RESP_OKAY);
+  endtask
+
+  function automatic int expected_index_for_entry(input int index);
+    int count;
+    count = 0;
+    for (int k = 0; k < expected_count; k++)
+      if (set_entry(k) < index)
+        count = k + 1;
+    return count;
+  endfunction
+
+  // =========================================================================
+  // Stream
+  // =========================================================================
+  task automatic play_stream();
+    logic [63:0] entry;
+    int          code;
+    int          param;
+    int          segment_first;
+
+    core_step();
+    count_stalls = 1'b1;
+    for (int index = 0; index < play_count; index++) begin
+      entry = play_entry_word(index);
+      entry_beats = 0;
+      code  = int'(entry[39:32]);
+      param = int'(entry[47:40]);
+      case (code)
+        EVENT_CORE_RESET: begin
+          play_entry(index);
+          idle_ingest();
+          if (param != 255) begin
+            segment_first = expected_index;
+            while (segment_first > 0 && set_segment(segment_first - 1) == core_segment)
+              segment_first--;
+            wait_sets(segment_first + param, "before core reset");
+          end
+          core_reset_pulse(core_resets);
+        end
+        EVENT_WEIGHTS: begin
+          fork
+            play_entry(index);
+            load_updates(1, 1'b1);
+          join
+          expect_write(REG_WGT_COMMIT, 32'h0, RESP_OKAY);
+          core_step();
+        end
+        EVENT_LITE_RESET: begin
+          fork
+            play_entry(index);
+            begin
+              while (entry_beats < 200)
+                core_step();
+              lite_reset_pulse();
+            end
+          join
+          core_step();
+        end
+        EVENT_BIST_REFUSED: begin
+          bist_refused_during(index);
+          core_step();
+        end
+        EVENT_BIST: begin
+          idle_ingest();
+          bist_before(index);
+          core_step();
+        end
+        EVENT_RELOAD: begin
+          idle_ingest();
+          load_weights(1'b0);
+          core_step();
+          play_entry(index);
+        end
+        EVENT_CHECK_TABLES: begin
+          tables_running = 1'b1;
+          fork
+            begin
+              play_entry(index);
+              tables_running = 1'b0;
+            end
+            check_tables_during();
+          join
+          core_step();
+        end
+        default: play_entry(index);
+      endcase
+    end
+    idle_ingest();
+    count_stalls = 1'b0;
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  task automatic load_case();
+    string path;
+    for (int k = 0; k < RUN_WORDS; k++)
+      run_data[k] = '0;
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, run_data);
+    $readmemh("tests/cases/snapshots.hex", snapshot_beats);
+    $readmemh("tests/cases/weight_table.hex", weights);
+    play_count      = int'(run_data[RUN_HEADER + 0][15:0]);
+    expected_count  = int'(run_data[RUN_HEADER + 1][15:0]);
+    sector_mask     = run_data[RUN_HEADER + 2][15:0];
+    update_count    = int'(run_data[RUN_HEADER + 3][15:0]);
+    history_valid   = run_data[RUN_HEADER + 4][63:0];
+    final_registers = run_data[RUN_HEADER + 5][63:0];
+    if (play_count == 0 || expected_count == 0 || expected_count > MAX_SETS) begin
+      fail($sformatf("no usable case in %s", path));
+      finish_run();
+    end
+    for (int k = 0; k < MAX_SETS; k++)
+      tlast_cycle[k] = 0;
+  endtask
+
+  initial begin
+    int waited;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test=NAME");
+      finish_run();
+    end
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (test_name == "bist")
+      watchdog_cycles = 300000;
+    load_case();
+    $display("test %s: %0d entries, %0d result sets, period %0.4f ns",
+             test_name, play_count, expected_count, period_ns);
+
+    // both resets, then the lite clock must come up
+    repeat (16) core_step();
+    core_rst_n     <= 1'b1;
+    s_axil_aresetn <= 1'b1;
+    waited = 0;
+    while (lite_edges < 8 && waited < 200) begin
+      core_step();
+      waited++;
+    end
+    if (lite_edges < 8) begin
+      fail("s_axil_aclk does not run");
+      finish_run();
+    end
+    lite_step();
+    lite_align();
+    run_started = 1'b1;
+
+    gaps_enabled   = (test_name == "tvalid_gaps");
+    tready_pattern = (test_name == "backpressure");
+    read_delay_max = (test_name == "registers") ? 3 : 0;
+
+    if (test_name == "registers")
+      check_register_map();
+    else begin
+      expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+      expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+    end
+    load_weights(test_name == "weights");
+
+    play_stream();
+    check_final();
+
+    if (test_name == "registers") begin
+      for (int entry = 0; entry < 256; entry++)
+        expect_read(REG_SECTOR + 16'(4 * entry), table_entry(expected_count - 1, entry), '1,
+                    RESP_OKAY);
+    end
+    if (test_name == "weights") begin
+      logic [255:0] update;
+      for (int u = 0; u < update_count; u++)
+        update = run_data[RUN_UPDATE + u];
+      expect_read(REG_WGT_ADDR, {22'h0, update[137:136], update[135:128]}, '1, RESP_OKAY);
+      for (int lane = 0; lane < 4; lane++)
+        expect_read(REG_WGT_LANE + 16'(4 * lane), update[32 * lane +: 32], '1, RESP_OKAY);
+    end
+
+    if (test_name == "backpressure" && stall_cycles == 0)
+      fail("held results never stalled ingest");
+    if (test_name == "workload") begin
+      $display("FIGURE cycles %0d", worst_latency);
+      $display("FIGURE stall_cycles %0d", stall_cycles);
+      if (stall_cycles != 0)
+        fail($sformatf("%0d ingest stall cycles at the full ingest rate", stall_cycles));
+    end else begin
+      $display("worst latency %0d cycles, %0d stall cycles", worst_latency, stall_cycles);
+    end
+    finish_run();
+  end
+
+endmodule
