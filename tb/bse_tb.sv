@@ -275,6 +275,8 @@ module bse_tb;
     else
       $display("BENCH FAIL: %0d errors in %s", errors, test_name);
     $finish;
+    // $finish takes effect at the end of the time step, so hold the caller here
+    forever @(posedge core_clk);
   endtask
 
   task automatic fail(input string message);
