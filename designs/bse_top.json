@@ -88,6 +88,7 @@
  "spec": "doc/interface.rst",
  "model": "model/bse_model.py",
  "macros": [
+  "bse_panel",
   "fakeram_256x128",
   "fakeram7_256x32",
   "fakeram7_64x256"
