@@ -102,6 +102,10 @@ switch $sdc_mode {
         set_case_analysis 0 $mux_select_test
         # The inverted select of the same multiplexers
         set_case_analysis 1 $mux_select_normal
+        # With scan_en free, its paths to the phase gates cross from the
+        # core_clk budget into scan_clk, which is asynchronous to core_clk
+        set_clock_groups -asynchronous -group [get_clocks {core_clk lite_clk s_axil_aclk}] \
+            -group [get_clocks scan_clk]
     }
 }
 

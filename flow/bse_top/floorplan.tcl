@@ -59,7 +59,9 @@ foreach name {u_core/u_history/u_mem u_core/u_sector0/u_mem u_core/u_sector1/u_m
 # Downlink bus stages in the horizontal channel
 # ----------------------------------------------------------------------------
 # Bits 0 to 255 (and the valid) are registered under the west column, bits
-# 256 to 511 under the east column.
+# 256 to 511 under the east column. The regions take the middle 18 rows of
+# the channel only, because the legalizer keeps every other cell out of a
+# region, and repair buffers for the bus must still find rows beside it.
 proc placement_region {block dbu name box} {
     set region [odb::dbRegion_create $block $name]
     lassign $box x0 y0 x1 y1
@@ -71,8 +73,10 @@ proc placement_region {block dbu name box} {
 }
 
 set channel_top [expr {$channel_y + $channel}]
-set west_group [placement_region $block $dbu downlink_west [list $west_x $channel_y [expr {$west_x + $side}] $channel_top]]
-set east_group [placement_region $block $dbu downlink_east [list $east_x $channel_y [expr {$east_x + $side}] $channel_top]]
+set bus_low     [expr {$channel_y + ($channel - 18 * 0.27) / 2.0}]
+set bus_high    [expr {$bus_low + 18 * 0.27}]
+set west_group [placement_region $block $dbu downlink_west [list $west_x $bus_low [expr {$west_x + $side}] $bus_high]]
+set east_group [placement_region $block $dbu downlink_east [list $east_x $bus_low [expr {$east_x + $side}] $bus_high]]
 
 set bus_flops 0
 foreach inst [$block getInsts] {
@@ -94,9 +98,9 @@ if {$bus_flops != 1026} {
 # ----------------------------------------------------------------------------
 # The four partial buses meet here, so the registers that take them and the
 # pairwise adders behind them are kept within reach of all four partitions.
+# The region covers the crossing of spine and channel only.
 set crossing_group [placement_region $block $dbu combiner_crossing [list \
-    [expr {$west_x + $side - $channel}] [expr {$channel_y - $channel}] \
-    [expr {$east_x + $channel}] [expr {$channel_top + $channel}]]]
+    [expr {$west_x + $side}] $channel_y $east_x $channel_top]]
 set combiner_cells 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
