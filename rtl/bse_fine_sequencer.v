@@ -179,17 +179,32 @@ module bse_fine_sequencer #(
     end
   end
 
+  // Each half of the tables is written with a constant base. A variable base
+  // here is rewritten by the Yosys reader into a negative-offset part-select,
+  // which Verilator 5.046 simulates wrongly.
   integer t;
   always @(posedge clk) begin
     if (setup) begin
       for (t = 0; t < 4; t = t + 1) begin
-        pick_sector[16*next_parity+4*t +: 4]   <= sorted_sector[t];
-        pick_subband[16*next_parity+4*t +: 4]  <= sorted_subband[t];
-        pick_exponent[16*next_parity+4*t +: 4] <= sorted_exponent[t];
-        pick_group[8*next_parity+2*t +: 2]     <= sorted_group[t];
-        has_next_table[4*next_parity+t]        <= sorted_has_next[t];
+        if (next_parity) begin
+          pick_sector[16+4*t +: 4]   <= sorted_sector[t];
+          pick_subband[16+4*t +: 4]  <= sorted_subband[t];
+          pick_exponent[16+4*t +: 4] <= sorted_exponent[t];
+          pick_group[8+2*t +: 2]     <= sorted_group[t];
+          has_next_table[4+t]        <= sorted_has_next[t];
+        end else begin
+          pick_sector[4*t +: 4]   <= sorted_sector[t];
+          pick_subband[4*t +: 4]  <= sorted_subband[t];
+          pick_exponent[4*t +: 4] <= sorted_exponent[t];
+          pick_group[2*t +: 2]    <= sorted_group[t];
+          has_next_table[t]       <= sorted_has_next[t];
+        end
       end
-      pick_seq[8*next_parity +: 8] <= capture_seq;
+      if (next_parity) begin
+        pick_seq[15:8] <= capture_seq;
+      end else begin
+        pick_seq[7:0] <= capture_seq;
+      end
     end
   end
 
