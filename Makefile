@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci cases bench bench-panel early-panel early-top signoff-panel signoff-top signoff
+.PHONY: all ci cases cases-check panel-count bench bench-panel early-panel early-top signoff-panel signoff-top signoff
 all: ci
 
 include flow.mk
@@ -20,6 +20,23 @@ cases:
 cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r --exclude=README* tests/cases build/cases
+
+# ----------------------------------------------------------------------------
+# Partition cell count at both sizes of the fine datapath
+# ----------------------------------------------------------------------------
+COUNT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+panel-count:
+	for multiplies in 4 8; do \
+	  mkdir -p build/flow/count$$multiplies; \
+	  OMP_NUM_THREADS=2 $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	    DESIGN_CONFIG=$(CURDIR)/flow/bse_panel/config.mk \
+	    WORK_HOME=$(CURDIR)/build/flow/count$$multiplies PROJECT_ROOT=$(CURDIR) \
+	    NUM_CORES=2 DONT_USE_CELLS='$(COUNT_DONT_USE)' \
+	    VERILOG_TOP_PARAMS="FINE_MULTS $$multiplies" synth > build/flow/count$$multiplies.log 2>&1 || exit 1; \
+	  printf 'FINE_MULTS=%s ' $$multiplies; \
+	  flow/count_cells.sh build/flow/count$$multiplies/reports/asap7/bse_panel/base/synth_stat.txt || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Function checks from the sources

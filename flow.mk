@@ -42,8 +42,10 @@ FLOW_ENV = PROJECT_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) OMP_NUM_THREAD
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
-.PHONY: panel-synth panel-floorplan panel-place panel-timing panel-views
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: panel-synth panel-floorplan panel-place panel-timing
+.PHONY: panel-cts panel-grt panel-route panel-final panel-views
+.PHONY: panel-cts-run panel-grt-run panel-route-run panel-final-run panel-views-run
+.PHONY: check-floorplan check-floorplan-bad check-sram-clock check-sram-clock-bad
 panel-synth:
 	$(call orfs,bse_panel,synth,$(SYNTH_CORES),$(SYNTH_DONT_USE))
 	cp -p $(PANEL_RESULTS)/1_2_yosys.v $(PANEL_RESULTS)/1_synth.v
@@ -72,15 +74,100 @@ check-floorplan-bad:
 	cd $(FLOW_ROOT) && ! CHECK_DB=$(FLOW_BUILD)/bse_panel/bad_floorplan.odb CHECK_CONFIG=flow/bse_panel/config.mk \
 	  openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
 
+check-sram-clock:
+	cd $(FLOW_ROOT) && CHECK_DB=$(PANEL_RESULTS)/4_cts.odb \
+	  openroad -threads 1 -exit -no_init flow/check_sram_clock.tcl
+
+check-sram-clock-bad:
+	cd $(FLOW_ROOT) && CHECK_DB=$(PANEL_RESULTS)/4_cts.odb BAD_DB=$(FLOW_BUILD)/bse_panel/bad_sram_clock.odb \
+	  openroad -threads 1 -exit -no_init flow/bad_sram_clock.tcl
+	cd $(FLOW_ROOT) && ! CHECK_DB=$(FLOW_BUILD)/bse_panel/bad_sram_clock.odb \
+	  openroad -threads 1 -exit -no_init flow/check_sram_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Partition after placement
+# ----------------------------------------------------------------------------
+# Each stage starts from the saved database of the stage before, and reruns
+# only when the content of its inputs has changed (flow/stage.sh keeps a
+# digest in keys/). A stage names its own prerequisite, which is then checked
+# the same way, so an upstream rerun invalidates everything after it.
+STAGE        := $(FLOW_ROOT)/flow/stage.sh
+PANEL_KEYS   := $(FLOW_BUILD)/bse_panel/keys
+PANEL_REPORT := $(FLOW_BUILD)/bse_panel/reports
+PANEL_COMMON := flow/bse_panel/config.mk constraints/bse_panel.sdc \
+                constraints/bse_panel_flow.sdc flow/setup.tcl flow/strict_sdc.tcl
+
+# Detailed routing is pinned to 8 threads, so that runs repeat
+ROUTE_CORES := 8
+
+# $(call panel_report,STAGE,DATABASE,PARASITICS), slow and fast corners
+define panel_report
+	mkdir -p $(PANEL_REPORT)
+	for corner in slow fast; do \
+	  cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_CORNER=$$corner MACRO_LIBS=$(PANEL_MACROS) \
+	    REPORT_DB=$(2) REPORT_SDC=constraints/bse_panel_func.sdc REPORT_PARASITICS=$(3) \
+	    REPORT_OUT=$(PANEL_REPORT)/$(1)_func_$$corner.rpt \
+	    openroad -threads $(FLOW_CORES) -exit -no_init flow/report_stage.tcl || exit 1; \
+	done
+endef
+
+panel-cts:
+	cd $(FLOW_ROOT) && $(STAGE) $(PANEL_KEYS)/cts \
+	  $(PANEL_RESULTS)/3_place.odb $(PANEL_RESULTS)/3_place.sdc $(PANEL_COMMON) \
+	  flow/sram_clock_detach.tcl flow/post_cts.tcl flow/report_stage.tcl \
+	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory panel-cts-run
+
+panel-cts-run:
+	$(call orfs,bse_panel,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
+	$(MAKE) -f $(FLOW_MK) --no-print-directory check-sram-clock
+	$(call panel_report,4_cts,$(PANEL_RESULTS)/4_cts.odb,placement)
+
+panel-grt: panel-cts
+	cd $(FLOW_ROOT) && $(STAGE) $(PANEL_KEYS)/grt \
+	  $(PANEL_RESULTS)/4_cts.odb $(PANEL_RESULTS)/4_cts.sdc $(PANEL_COMMON) \
+	  flow/report_stage.tcl \
+	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory panel-grt-run
+
+panel-grt-run:
+	$(call orfs,bse_panel,do-grt,$(FLOW_CORES),$(FLOW_DONT_USE))
+	$(call panel_report,5_1_grt,$(PANEL_RESULTS)/5_1_grt.odb,global_routing)
+
+panel-route: panel-grt
+	cd $(FLOW_ROOT) && $(STAGE) $(PANEL_KEYS)/route \
+	  $(PANEL_RESULTS)/5_1_grt.odb $(PANEL_RESULTS)/5_1_grt.sdc $(PANEL_COMMON) \
+	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory panel-route-run
+
+panel-route-run:
+	$(call orfs,bse_panel,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
+
+panel-final: panel-route
+	cd $(FLOW_ROOT) && $(STAGE) $(PANEL_KEYS)/final \
+	  $(PANEL_RESULTS)/5_route.odb $(PANEL_RESULTS)/5_route.sdc $(PANEL_COMMON) flow/report_stage.tcl \
+	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory panel-final-run
+
+panel-final-run:
+	$(call orfs,bse_panel,do-finish do-gds,$(ROUTE_CORES),$(FLOW_DONT_USE))
+	$(call panel_report,6_final,$(PANEL_RESULTS)/6_final.odb,$(PANEL_RESULTS)/6_final.spef)
+
 # Views for the top, one session per corner. PANEL_VIEW_STAGE = 3_place
-# gives early views from the placed partition, without a clock tree.
+# gives early views from the placed partition, without a clock tree, and
+# skips the stage chain.
 PANEL_VIEW_STAGE ?= 6_final
-panel-views:
+PANEL_VIEW_DEPS  := $(if $(filter 6_final,$(PANEL_VIEW_STAGE)),panel-final)
+panel-views: $(PANEL_VIEW_DEPS)
+	cd $(FLOW_ROOT) && $(STAGE) $(PANEL_KEYS)/views_$(PANEL_VIEW_STAGE) \
+	  $(PANEL_RESULTS)/$(PANEL_VIEW_STAGE).odb constraints/bse_panel.sdc constraints/bse_panel_views.sdc \
+	  flow/write_views.tcl flow/read_corner.tcl flow/setup.tcl \
+	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory panel-views-run
+
+panel-views-run:
 	for corner in slow typical fast; do \
 	  cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_CORNER=$$corner MACRO_LIBS=$(PANEL_MACROS) \
 	    VIEW_DB=$(PANEL_RESULTS)/$(PANEL_VIEW_STAGE).odb VIEW_DIR=$(PANEL_VIEWS) \
 	    openroad -threads $(FLOW_CORES) -exit -no_init flow/write_views.tcl || exit 1; \
 	done
+	if [ -f $(PANEL_RESULTS)/$(PANEL_VIEW_STAGE).v ]; then \
+	  cp -p $(PANEL_RESULTS)/$(PANEL_VIEW_STAGE).v $(PANEL_VIEWS)/bse_panel.v; fi
 
 # ----------------------------------------------------------------------------
 # Top

@@ -81,7 +81,9 @@
    "+test=registers",
    "+test=bist",
    "+test=exponent",
-   "+test=discard"
+   "+test=discard",
+   "+test=recovery",
+   "+test=scan"
   ],
   "timescale": "1ns/1ps"
  },

@@ -15,6 +15,10 @@ foreach name {VIEW_DB VIEW_DIR FLOW_CORNER} {
 
 source $::env(PROJECT_ROOT)/flow/read_corner.tcl
 read_db $::env(VIEW_DB)
+
+# Once the tree is built the views carry its latency, and the port budgets
+# count from the mean arrival at the registers
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(PROJECT_ROOT)/constraints/bse_panel_views.sdc
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 

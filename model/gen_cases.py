@@ -35,10 +35,14 @@ EVENT_BIST_REFUSED = 4     # BIST start during the entry and again during its pa
 EVENT_BIST = 5             # BIST before the entry, whose beats wait behind it
 EVENT_RELOAD = 6           # weights reloaded before the entry
 EVENT_CHECK_TABLES = 7     # sector and history reads while the entry streams
+EVENT_CORE_HOLD = 8        # core reset after the entry while the source holds its next beat
+EVENT_COMMITS = 9          # repeated commits of one staged word from the start of the entry
+EVENT_HOLD = 10            # long results hold on the set of the previous entry
+EVENT_FINAL_HOLD = 11      # results hold that outlasts the run, with STATUS and BIST probes
 
 # Library order
-R0, R1, R2, Z0, Z1, Z2, E0, T0 = range(8)
-NAMES = ['R0', 'R1', 'R2', 'Z0', 'Z1', 'Z2', 'E0', 'T0']
+R0, R1, R2, Z0, Z1, Z2, E0, T0, H0, H1 = range(10)
+NAMES = ['R0', 'R1', 'R2', 'Z0', 'Z1', 'Z2', 'E0', 'T0', 'H0', 'H1']
 
 
 def clip8(values):
@@ -93,15 +97,16 @@ def random_snapshot(rng):
     return build_snapshot(clip8(real), clip8(imag), exponents, rng)
 
 
-def subband0_snapshot(rng, exponent0):
-    """Four strong sectors on subband 0, so every pick lands there."""
+def subband_snapshot(rng, exponent_picked, subband=0):
+    """Four strong sectors on one subband, so every pick lands there."""
     while True:
-        exponents = [exponent0] + [int(e) for e in rng.integers(0, exponent0 - 2, 15)]
+        exponents = [int(e) for e in rng.integers(0, exponent_picked - 2, 15)]
+        exponents.insert(subband, exponent_picked)
         real = rng.integers(-6, 7, (model.RES, 4, 16))
         imag = rng.integers(-6, 7, (model.RES, 4, 16))
         sectors = rng.choice(16, 5, replace=False)
         amplitudes = [26, 24, 22, 20, 8]
-        for re_index in range(16):
+        for re_index in range(16 * subband, 16 * subband + 16):
             for panel in range(4):
                 for sector, amplitude in zip(sectors, amplitudes):
                     phase = rng.integers(-amplitude, amplitude + 1)
@@ -111,7 +116,7 @@ def subband0_snapshot(rng, exponent0):
         snapshot = build_snapshot(clip8(real), clip8(imag), exponents, rng)
         table = model.sector_table(snapshot)
         picks = model.pick(table, exponents)
-        if all(subband == 0 for _, subband, _ in picks):
+        if all(picked == subband for _, picked, _ in picks):
             return snapshot
 
 
@@ -398,6 +403,10 @@ def build_runs(library, rng):
     run.engine.weights.write(*poison)
     run.entry(Z1)
     run.entry(R0)
+    run.entry(Z2, count=501, tlast=False, event=EVENT_CORE_HOLD, param=2)
+    run.core_reset()
+    run.entry(Z2, first=501, count=523)
+    run.entry(R1)
     runs.append(run)
 
     # The word committed at the lite reset is used first by Z0.
@@ -478,6 +487,14 @@ def build_runs(library, rng):
     run.entry(Z2, first=1022, count=2)
     run.entry(Z2)
     runs.append(run)
+
+    # Every pick on subband 15, so only the admission rule throttles ingest.
+    run = Run('recovery', library, BASE_WEIGHTS)
+    for index in range(22):
+        event = {1: EVENT_COMMITS, 13: EVENT_HOLD, 20: EVENT_FINAL_HOLD}.get(index, EVENT_NONE)
+        run.entry([H0, H1][index % 2], event=event)
+    run.extra_status |= 1 << 4
+    runs.append(run)
     return runs
 
 
@@ -537,10 +554,14 @@ def main():
 
     BASE_WEIGHTS = base_weights(rng)
     library = [random_snapshot(rng), random_snapshot(rng), random_snapshot(rng),
-               subband0_snapshot(rng, 9), subband0_snapshot(rng, 4), subband0_snapshot(rng, 13)]
+               subband_snapshot(rng, 9), subband_snapshot(rng, 4), subband_snapshot(rng, 13)]
     library.append(exponent_snapshot(rng, BASE_WEIGHTS))
     library.append(ties_snapshot(rng))
     TIE_UPDATES = ties_weights(rng, library[T0])
+    # own generator for the later additions, so the earlier cases stay as they were
+    extra_rng = np.random.default_rng(SEED + 1)
+    library.append(subband_snapshot(extra_rng, 11, 15))
+    library.append(subband_snapshot(extra_rng, 7, 15))
 
     LIBRARY_PICKS = []
     LIBRARY_SECTORS = []

@@ -27,6 +27,7 @@ module bse_coarse (
   output reg          cand_slot,
   output reg  [3:0]   cand_sector,
   output reg  [3:0]   cand_subband,
+  output reg  [3:0]   cand_exponent,
   output reg  [31:0]  cand_power,
 
   output wire         active
@@ -35,9 +36,9 @@ module bse_coarse (
   // ---------------------------------------------------------------------------
   // Take
   // ---------------------------------------------------------------------------
-  // A take is followed by 20 quiet cycles, which covers the 16-cycle stream
-  // and the fall of crs_ready. A clear restarts the count, so no take can
-  // catch a held set the panels are about to drop.
+  // A take is followed by 20 quiet cycles to cover the stream and the fall of
+  // crs_ready. A clear restarts the count to avoid taking a held set that the
+  // panels are dropping.
   reg [3:0] ready_q;
   reg [4:0] take_quiet;
   reg [3:0] take_subband;
@@ -118,8 +119,8 @@ module bse_coarse (
   // ---------------------------------------------------------------------------
   // Panel sum
   // ---------------------------------------------------------------------------
-  // The four powers are compressed to two words, then added with a carry
-  // select at bit 15 to keep the carry chain inside one cycle.
+  // Carry-save compression to two words, then an add with a carry select at
+  // bit 15 to keep the carry chain inside one cycle
   wire [29:0] power0 = {2'b00, power_q[27:0]};
   wire [29:0] power1 = {2'b00, power_q[55:28]};
   wire [29:0] power2 = {2'b00, power_q[83:56]};
@@ -228,8 +229,8 @@ module bse_coarse (
   // ---------------------------------------------------------------------------
   // Best subband per sector
   // ---------------------------------------------------------------------------
-  // The entry is read one cycle ahead of the compare and written one cycle
-  // after it. A sector comes back only every 48 cycles, so nothing is missed.
+  // The entry is read one cycle before the compare and written one cycle
+  // after it. This is safe because a sector returns only every 48 cycles.
   reg [35:0] best [0:15];
   reg [35:0] best_read;
   reg [35:0] best_old;
@@ -257,12 +258,13 @@ module bse_coarse (
       cand_valid <= 1'b0;
     else
       cand_valid <= table_we & (write_subband == 4'd15);
-    cand_first   <= (write_sector == 4'd0);
-    cand_last    <= (write_sector == 4'd15);
-    cand_slot    <= best_slot;
-    cand_sector  <= write_sector;
-    cand_subband <= best_new[35:32];
-    cand_power   <= best_new[31:0];
+    cand_first    <= (write_sector == 4'd0);
+    cand_last     <= (write_sector == 4'd15);
+    cand_slot     <= best_slot;
+    cand_sector   <= write_sector;
+    cand_subband  <= best_new[35:32];
+    cand_exponent <= exponents[{best_slot, best_new[35:32], 2'b00} +: 4];
+    cand_power    <= best_new[31:0];
   end
 
   assign active = (take_subband != 4'd0) | stream_live | valid_q | sum_valid | total_valid

@@ -107,9 +107,12 @@ module bse_coarse_power (
   // Sector powers in carry-save form
   // -------------------------------------------------------------------------
   // A negative part x is squared through m = ~x as m^2 + (2m + 1). Rows k and
-  // k+7 of the symmetric square never overlap and share one row.
-  reg [95:0] power_sum;
-  reg [95:0] power_carry;
+  // k+7 of the symmetric square never overlap and share one row. The sector's
+  // running sum enters the same tree as a seventeenth row.
+  wire [447:0] accumulator;
+  reg  [111:0] previous;
+  reg  [111:0] power_sum;
+  reg  [111:0] power_carry;
 
   genvar v;
   genvar k;
@@ -122,8 +125,9 @@ module bse_coarse_power (
       wire [12*24-1:0] square_re;
       wire [12*24-1:0] square_im;
       wire [16*24-1:0] rows;
-      wire [23:0] row_sum;
-      wire [23:0] row_carry;
+      wire [17*28-1:0] tree_rows;
+      wire [27:0] row_sum;
+      wire [27:0] row_carry;
 
       for (k = 0; k < 12; k = k + 1) begin : g_row
         wire [35:0] pattern_re = (({24'd0, magnitude_re} >> (k + 1)) << (2 * k + 2)) | (36'd1 << (2 * k));
@@ -145,18 +149,24 @@ module bse_coarse_power (
       assign rows[24*14 +: 24] = part_re[12] ? {11'd0, magnitude_re, 1'b1} : 24'd0;
       assign rows[24*15 +: 24] = part_im[12] ? {11'd0, magnitude_im, 1'b1} : 24'd0;
 
+      for (k = 0; k < 16; k = k + 1) begin : g_widen
+        assign tree_rows[28*k +: 28] = {4'd0, rows[24*k +: 24]};
+      end
+
+      assign tree_rows[28*16 +: 28] = previous[28*v +: 28];
+
       bse_panel_csa #(
-        .ROWS (16),
-        .WIDTH(24)
+        .ROWS (17),
+        .WIDTH(28)
       ) u_tree (
-        .rows (rows),
+        .rows (tree_rows),
         .sum  (row_sum),
         .carry(row_carry)
       );
 
       always @(posedge pipe_clk) begin
-        power_sum[24*v +: 24]   <= row_sum;
-        power_carry[24*v +: 24] <= row_carry;
+        power_sum[28*v +: 28]   <= row_sum;
+        power_carry[28*v +: 28] <= row_carry;
       end
     end
   endgenerate
@@ -164,36 +174,21 @@ module bse_coarse_power (
   // -------------------------------------------------------------------------
   // Accumulators and holding set
   // -------------------------------------------------------------------------
-  // Sector 4u+v sits in group u, lane v. The group is read one cycle ahead,
-  // beside the squares, which is safe because a group is written at most
-  // every fourth cycle. The last RE of a subband writes its sums straight
-  // into the holding set, so the accumulators restart freely.
-  wire [447:0] accumulator;
+  // Sector 4u+v sits in group u, lane v. The group is read two cycles before
+  // its sum is written back, which is safe because a group is written at
+  // most every fourth cycle. The last RE of a subband writes its sums
+  // straight into the holding set, so the accumulators restart freely.
   wire [447:0] held;
   wire [111:0] group_sum;
-  reg  [111:0] previous;
-
-  wire [111:0] group_read = accumulator[112*dft_row +: 112];
+  wire [111:0] group_read = accumulator[112*column_row +: 112];
 
   always @(posedge pipe_clk) begin
-    previous <= first_chain[1] ? 112'd0 : group_read;
+    previous <= first_chain[0] ? 112'd0 : group_read;
   end
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : g_lane
-      wire [27:0] lane_sum;
-      wire [27:0] lane_carry;
-
-      bse_panel_csa #(
-        .ROWS (3),
-        .WIDTH(28)
-      ) u_merge (
-        .rows ({previous[28*v +: 28], 4'd0, power_carry[24*v +: 24], 4'd0, power_sum[24*v +: 24]}),
-        .sum  (lane_sum),
-        .carry(lane_carry)
-      );
-
-      assign group_sum[28*v +: 28] = lane_sum + lane_carry;
+      assign group_sum[28*v +: 28] = power_sum[28*v +: 28] + power_carry[28*v +: 28];
     end
   endgenerate
 

@@ -107,6 +107,7 @@ module bse_core #(
   wire         cand_slot;
   wire [3:0]   cand_sector;
   wire [3:0]   cand_subband;
+  wire [3:0]   cand_exponent;
   wire [31:0]  cand_power;
   wire         coarse_active;
 
@@ -203,6 +204,7 @@ module bse_core #(
     .cand_slot     (cand_slot),
     .cand_sector   (cand_sector),
     .cand_subband  (cand_subband),
+    .cand_exponent (cand_exponent),
     .cand_power    (cand_power),
     .active        (coarse_active)
   );
@@ -216,8 +218,8 @@ module bse_core #(
     .cand_slot    (cand_slot),
     .cand_sector  (cand_sector),
     .cand_subband (cand_subband),
+    .cand_exponent(cand_exponent),
     .cand_power   (cand_power),
-    .exponents    (exponents),
     .snapshot_seq (last_seq),
     .pick_valid   (pick_valid),
     .pick_slot    (pick_slot),
@@ -298,8 +300,8 @@ module bse_core #(
   // ---------------------------------------------------------------------------
   // Sector tables
   // ---------------------------------------------------------------------------
-  // The coarse stage writes one table while reads go to the finished one,
-  // so each macro sees either the write or the read, never both.
+  // The coarse stage writes one table while register reads go to the other,
+  // the finished one.
   wire [1:0]  sector_write = {table_we & table_select, table_we & ~table_select};
   wire [1:0]  sector_fetch = {sector_read & finished_table, sector_read & ~finished_table};
   wire [31:0] sector_rdata0;

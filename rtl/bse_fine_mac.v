@@ -4,19 +4,19 @@
 module bse_fine_mac #(
   parameter FINE_MULTS = 8
 ) (
-  input  wire        clk,
-  input  wire        rst_n,
-  input  wire        test_mode,
-  input  wire        read_valid,
-  input  wire [1:0]  read_bank,
-  input  wire        read_part,
-  input  wire        read_first,
-  input  wire        read_last,
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         test_mode,
+  input  wire         read_valid,
+  input  wire [1:0]   read_bank,
+  input  wire         read_part,
+  input  wire         read_first,
+  input  wire         read_last,
   input  wire [511:0] bank_rdata,
   input  wire [127:0] weight_rdata,
-  output reg         par_valid,
-  output reg  [20:0] par_re,
-  output reg  [20:0] par_im
+  output reg          par_valid,
+  output reg  [20:0]  par_re,
+  output reg  [20:0]  par_im
 );
 
   localparam LANE_BITS = 16 * FINE_MULTS;
@@ -27,7 +27,7 @@ module bse_fine_mac #(
   reg       data_valid;
   reg       operand_valid;
   reg       product_valid;
-  reg       group_valid;
+  reg       total_valid;
   reg       half_valid;
   reg [1:0] data_bank;
   reg       data_part;
@@ -39,15 +39,15 @@ module bse_fine_mac #(
       data_valid    <= 1'b0;
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
-      group_valid   <= 1'b0;
+      total_valid   <= 1'b0;
       half_valid    <= 1'b0;
       par_valid     <= 1'b0;
     end else begin
       data_valid    <= read_valid;
       operand_valid <= data_valid;
       product_valid <= operand_valid;
-      group_valid   <= product_valid;
-      half_valid    <= group_valid;
+      total_valid   <= product_valid;
+      half_valid    <= total_valid;
       par_valid     <= half_valid && last_chain[4];
     end
   end
@@ -64,7 +64,7 @@ module bse_fine_mac #(
 
   bse_clock_gate u_mac_gate (
     .clk        (clk),
-    .enable     (data_valid || operand_valid || product_valid || group_valid || half_valid),
+    .enable     (data_valid || operand_valid || product_valid || total_valid || half_valid),
     .test_enable(test_mode),
     .gated_clk  (mac_clk)
   );
@@ -112,7 +112,7 @@ module bse_fine_mac #(
     end
   endgenerate
 
-  reg [LANE_BITS-1:0]    sample_operand;
+  reg [LANE_BITS-1:0]     sample_operand;
   reg [24*FINE_MULTS-1:0] weight_operand;
 
   always @(posedge mac_clk) begin
@@ -155,14 +155,6 @@ module bse_fine_mac #(
     end
   endfunction
 
-  function last_carry;
-    input [11:0] digits;
-    input        negate;
-    begin
-      last_carry = digits[11] ^ negate;
-    end
-  endfunction
-
   reg [18*FINE_MULTS-1:0] lane_re_sum;
   reg [18*FINE_MULTS-1:0] lane_re_carry;
   reg [18*FINE_MULTS-1:0] lane_im_sum;
@@ -178,10 +170,10 @@ module bse_fine_mac #(
       wire [71:0] imag_imag = booth_rows(w_im, x_im, 1'b1);
       wire [71:0] real_imag = booth_rows(w_re, x_im, 1'b0);
       wire [71:0] imag_real = booth_rows(w_im, x_re, 1'b0);
-      wire        re_left   = last_carry(w_re, 1'b0);
-      wire        re_right  = last_carry(w_im, 1'b1);
-      wire        im_left   = last_carry(w_re, 1'b0);
-      wire        im_right  = last_carry(w_im, 1'b0);
+      wire        re_left   = w_re[11];
+      wire        re_right  = !w_im[11];
+      wire        im_left   = w_re[11];
+      wire        im_right  = w_im[11];
       wire [17:0] re_sum;
       wire [17:0] re_carry;
       wire [17:0] im_sum;
@@ -224,7 +216,7 @@ module bse_fine_mac #(
   // Every product carries -2^9 * (1 + 4 + 16 + 64) from its inverted sign bits
   localparam integer OFFSET_VALUE = FINE_MULTS * 2 * (-43520);
   localparam [20:0]  OFFSET       = OFFSET_VALUE[20:0];
-  localparam        TREE_ROWS = 2 * FINE_MULTS + 1;
+  localparam integer TREE_ROWS    = 2 * FINE_MULTS + 1;
 
   wire [TREE_ROWS*21-1:0] tree_re_rows;
   wire [TREE_ROWS*21-1:0] tree_im_rows;
@@ -263,16 +255,16 @@ module bse_fine_mac #(
     .carry(tree_im_carry)
   );
 
-  reg [20:0] group_re_sum;
-  reg [20:0] group_re_carry;
-  reg [20:0] group_im_sum;
-  reg [20:0] group_im_carry;
+  reg [20:0] total_re_sum;
+  reg [20:0] total_re_carry;
+  reg [20:0] total_im_sum;
+  reg [20:0] total_im_carry;
 
   always @(posedge mac_clk) begin
-    group_re_sum   <= tree_re_sum;
-    group_re_carry <= tree_re_carry;
-    group_im_sum   <= tree_im_sum;
-    group_im_carry <= tree_im_carry;
+    total_re_sum   <= tree_re_sum;
+    total_re_carry <= tree_re_carry;
+    total_im_sum   <= tree_im_sum;
+    total_im_carry <= tree_im_carry;
   end
 
   // -------------------------------------------------------------------------
@@ -282,8 +274,8 @@ module bse_fine_mac #(
   reg [20:0] half_im;
 
   always @(posedge mac_clk) begin
-    half_re <= group_re_sum + group_re_carry;
-    half_im <= group_im_sum + group_im_carry;
+    half_re <= total_re_sum + total_re_carry;
+    half_im <= total_im_sum + total_im_carry;
   end
 
   // -------------------------------------------------------------------------

@@ -91,7 +91,7 @@ module bse_ingest #(
     ing_slot <= slot;
   end
 
-  // coarse_clear is a copy of ing_clear that keeps the port net light
+  // Copy of ing_clear for the coarse stage, to keep the port net light
   always @(posedge clk) begin
     if (!rst_n) begin
       ing_valid    <= 4'd0;
@@ -104,9 +104,9 @@ module bse_ingest #(
     end
   end
 
-  // A clear right after a complete snapshot would also drop that snapshot's
-  // last subband in the panels, so it waits until the final coarse stream
-  // has arrived. Ingest stalls meanwhile to keep the clear ahead of new beats.
+  // The clear waits for the final coarse stream of a complete snapshot,
+  // because the panels would drop its last subband with it. Ingest stalls
+  // meanwhile to keep the clear ahead of new beats.
   always @(posedge clk) begin
     if (!rst_n) begin
       coarse_hold   <= 1'b0;
@@ -198,9 +198,8 @@ module bse_ingest #(
     end
   end
 
-  // Backlog in two stages. The count of a snapshot completed in the last
-  // three cycles has not reached them yet, so the check then uses the
-  // threshold lowered by one pass.
+  // The backlog compare runs two stages behind. For three cycles after a
+  // snapshot completes, the check uses the threshold lowered by one pass.
   reg [12:0] remaining_q;
   reg [15:0] backlog;
   reg        over;
@@ -248,8 +247,8 @@ module bse_ingest #(
   // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
-  // s_axis_tready is a register, so the next cycle's value is prepared for
-  // each outcome of this cycle's handshake.
+  // s_axis_tready is a register. Its next value is prepared for each outcome
+  // of this cycle's handshake.
   wire ok_same  = dropping
                 | (~block_same & ~clear_pending & ((beat_count != 10'd0) | ~over_now));
   wire ok_next  = dropping | final_beat | ~block_next;
@@ -273,8 +272,8 @@ module bse_ingest #(
   // ---------------------------------------------------------------------------
   // Activity
   // ---------------------------------------------------------------------------
-  // The panels keep a beat in their pipelines for a few cycles after it
-  // leaves here, so activity is held for 16 cycles after the last one.
+  // Activity is held for 16 cycles after the last beat to cover the panel
+  // pipelines.
   reg [3:0] settle;
 
   always @(posedge clk) begin

@@ -27,8 +27,8 @@ module bse_pass_queue (
   output wire        active
 );
 
-  // Two entries are enough: each one holds a sample slot, and ingest never
-  // writes a slot whose pass is still waiting.
+  // Two entries are enough because each holds a sample slot, and ingest
+  // stops at a slot whose pass is waiting.
   reg        head_valid;
   reg        tail_valid;
   reg        tail_slot;

@@ -11,9 +11,9 @@ module bse_pick (
   input  wire         cand_slot,
   input  wire [3:0]   cand_sector,
   input  wire [3:0]   cand_subband,
+  input  wire [3:0]   cand_exponent,
   input  wire [31:0]  cand_power,
 
-  input  wire [127:0] exponents,
   input  wire [7:0]   snapshot_seq,
 
   output reg          pick_valid,
@@ -28,11 +28,12 @@ module bse_pick (
   // ---------------------------------------------------------------------------
   // Ranked list
   // ---------------------------------------------------------------------------
-  // Candidates arrive in sector order, so a strict compare leaves a tie with
-  // the lower sector ahead.
+  // Candidates arrive in sector order, and a strict compare keeps the lower
+  // sector ahead on a tie.
   reg [127:0] rank_power;
   reg [15:0]  rank_sector;
   reg [15:0]  rank_subband;
+  reg [15:0]  rank_exponent;
   reg [3:0]   rank_full;
 
   wire [3:0] beats;
@@ -57,9 +58,10 @@ module bse_pick (
 
   always @(posedge clk) begin
     if (cand_valid & (cand_first | beats[0])) begin
-      rank_power[31:0]  <= cand_power;
-      rank_sector[3:0]  <= cand_sector;
-      rank_subband[3:0] <= cand_subband;
+      rank_power[31:0]   <= cand_power;
+      rank_sector[3:0]   <= cand_sector;
+      rank_subband[3:0]  <= cand_subband;
+      rank_exponent[3:0] <= cand_exponent;
     end
   end
 
@@ -70,10 +72,12 @@ module bse_pick (
           rank_power[32*g +: 32]  <= rank_power[32*(g - 1) +: 32];
           rank_sector[4*g +: 4]   <= rank_sector[4*(g - 1) +: 4];
           rank_subband[4*g +: 4]  <= rank_subband[4*(g - 1) +: 4];
+          rank_exponent[4*g +: 4] <= rank_exponent[4*(g - 1) +: 4];
         end else if (cand_valid & beats[g]) begin
           rank_power[32*g +: 32]  <= cand_power;
           rank_sector[4*g +: 4]   <= cand_sector;
           rank_subband[4*g +: 4]  <= cand_subband;
+          rank_exponent[4*g +: 4] <= cand_exponent;
         end
       end
     end
@@ -99,22 +103,13 @@ module bse_pick (
 
   always @(posedge clk) begin
     if (ranked) begin
-      pick_slot <= ranked_slot;
-      pick_seq  <= snapshot_seq;
+      pick_slot     <= ranked_slot;
+      pick_seq      <= snapshot_seq;
+      pick_sector   <= rank_sector;
+      pick_subband  <= rank_subband;
+      pick_exponent <= rank_exponent;
     end
   end
-
-  generate
-    for (g = 0; g < 4; g = g + 1) begin : g_result
-      always @(posedge clk) begin
-        if (ranked) begin
-          pick_sector[4*g+3:4*g]   <= rank_sector[4*g +: 4];
-          pick_subband[4*g+3:4*g]  <= rank_subband[4*g +: 4];
-          pick_exponent[4*g+3:4*g] <= exponents[{ranked_slot, rank_subband[4*g +: 4], 2'b00} +: 4];
-        end
-      end
-    end
-  endgenerate
 
   assign active = ranked | pick_valid;
 

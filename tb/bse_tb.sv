@@ -15,7 +15,7 @@ module bse_tb;
   localparam int RUN_TABLE     = 'h500;
   localparam int RUN_HISTORY   = 'h800;
   localparam int RUN_WORDS     = 'h840;
-  localparam int LIBRARY_BEATS = 8 * 1024;
+  localparam int LIBRARY_BEATS = 10 * 1024;
   localparam int MAX_SETS      = 256;
 
   localparam int EVENT_CORE_RESET   = 1;
@@ -25,6 +25,10 @@ module bse_tb;
   localparam int EVENT_BIST         = 5;
   localparam int EVENT_RELOAD       = 6;
   localparam int EVENT_CHECK_TABLES = 7;
+  localparam int EVENT_CORE_HOLD    = 8;
+  localparam int EVENT_COMMITS      = 9;
+  localparam int EVENT_HOLD         = 10;
+  localparam int EVENT_FINAL_HOLD   = 11;
 
   // =========================================================================
   // Register map
@@ -58,6 +62,15 @@ module bse_tb;
   localparam int LITE_TIMEOUT   = 4000;
   localparam int RESULT_TIMEOUT = 60000;
   localparam int BIST_MIN       = 2560;
+
+  // Fine work per pass and the admission limit at FINE_MULTS = 8
+  localparam int PASS_CYCLES     = 1024;
+  localparam int ADMIT_LIMIT     = 1300;
+  localparam int LATENCY_LIMIT   = 1400;
+  localparam int COMMIT_COUNT    = 300;
+  localparam int HOLD_CYCLES     = 3000;
+  localparam int CORE_HOLD_RESET = 20;
+  localparam int SCAN_PHASES     = 5;
 
   // =========================================================================
   // Design ports
@@ -227,7 +240,24 @@ module bse_tb;
   logic         held_last       = 1'b0;
   logic         held_pending    = 1'b0;
 
+  longint       first_cycle [0:MAX_SETS-1];
+  longint       valid_cycle [0:MAX_SETS-1];
+  longint       done_cycle  [0:MAX_SETS-1];
+  longint       disturbance_start = -1;
+  longint       disturbance_end   = -1;
+  int           latency_checked   = 0;
+
+  // Results holds of the recovery run
+  int           hold_set        = -1;
+  int           hold_left       = 0;
+  bit           hold_armed      = 1'b0;
+  bit           hold_counting   = 1'b0;
+  bit           hold_forever    = 1'b0;
+  int           held_set        = -1;
+  int           admit_entry     = -1;
+
   // Ingest side
+  longint       first_pointer   = 0;
   longint       accepted_beats  = 0;
   int           tlast_pointer   = 0;
   int           entry_beats     = 0;
@@ -259,6 +289,14 @@ module bse_tb;
   realtime      read_r_time     = 0.0;
   longint       read_ar_cycle   = 0;
   bit           read_ar_done    = 1'b0;
+
+  // Lite clock and test mode
+  realtime      lite_rise_time  = -1.0;
+  longint       both_low_cycle  = -100;
+  longint       test_cycle      = -100;
+  bit           poll_running    = 1'b0;
+  int           poll_reads      = 0;
+  int           poll_near_write = 0;
 
   // Downlink mirror
   logic [511:0] dl_data_d1      = '0;
@@ -423,16 +461,42 @@ module bse_tb;
     end
   end
 
+  // Lite clock at core_clk / 2 except while both resets are asserted. A gap
+  // is measured in time because the forwarded edge shares its time step with
+  // a core_clk edge.
+  always @(posedge core_clk) begin
+    if (!core_rst_n && !s_axil_aresetn)
+      both_low_cycle <= cycle;
+    if (test_mode)
+      test_cycle <= cycle;
+    if (run_started && lite_rise_time >= 0.0 && cycle - both_low_cycle > 8 && cycle - test_cycle > 8
+        && $realtime - lite_rise_time > 2.5 * period_ns + 0.01) begin
+      fail($sformatf("s_axil_aclk stopped (core_rst_n %b, s_axil_aresetn %b)", core_rst_n,
+                     s_axil_aresetn));
+      lite_rise_time = -1.0;
+    end
+  end
+
+  always @(posedge s_axil_aclk) begin
+    if (run_started && lite_rise_time >= 0.0 && cycle - both_low_cycle > 8 && cycle - test_cycle > 8) begin
+      if ($realtime - lite_rise_time < 2.0 * period_ns - 0.01
+          || $realtime - lite_rise_time > 2.0 * period_ns + 0.01)
+        fail($sformatf("s_axil_aclk period %0.4f ns, expected %0.4f ns", $realtime - lite_rise_time,
+                       2.0 * period_ns));
+    end
+    lite_rise_time = $realtime;
+  end
+
   // =========================================================================
   // Downlink bus and scan outputs
   // =========================================================================
   always @(posedge core_clk) begin
-    if (cycle >= 3) begin
+    if (cycle >= 3 && cycle - test_cycle > 4) begin
       if (downlink_data !== dl_data_d2 || downlink_valid !== dl_valid_d2)
         fail($sformatf("downlink bus %h/%b, two cycles earlier in %h/%b", downlink_data[31:0],
                        downlink_valid, dl_data_d2[31:0], dl_valid_d2));
     end
-    if (run_started && scan_sample !== '0)
+    if (run_started && cycle - test_cycle > 4 && scan_sample !== '0)
       fail($sformatf("scan_out %h outside test mode", scan_sample));
     dl_data_d1  <= dl_in_data;
     dl_data_d2  <= dl_data_d1;
@@ -444,7 +508,8 @@ module bse_tb;
     core_step();
     for (int k = 0; k < 16; k++)
       dl_in_data[32 * k +: 32] = $urandom;
-    dl_in_valid = 1'($urandom_range(1, 0));
+    dl_in_valid = (test_name == "core_reset" || test_name == "lite_reset") ? 1'b1
+                                                                         : 1'($urandom_range(1, 0));
   end
 
   // =========================================================================
@@ -501,6 +566,16 @@ module bse_tb;
                expected_index, tlast_cycle[expected_index], cycle + 1, latency);
       if (latency > worst_latency)
         worst_latency = latency;
+      done_cycle[expected_index] = cycle + 1;
+
+      // bound after a disturbance, for sets whose ingest began once it was over
+      if (test_name == "recovery" && first_cycle[expected_index] > disturbance_end
+          && disturbance_start < first_cycle[expected_index]) begin
+        latency_checked++;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("set %0d: latency %0d after the disturbance, limit %0d", expected_index,
+                         latency, LATENCY_LIMIT));
+      end
       expected_index++;
       beat_in_set = 0;
     end else begin
@@ -518,6 +593,8 @@ module bse_tb;
           expected_index++;
         if (tlast_pointer < expected_index)
           tlast_pointer = expected_index;
+        if (first_pointer < expected_index)
+          first_pointer = expected_index;
       end
       if (core_rst_n)
         core_quiet_seen = 1'b0;
@@ -526,6 +603,9 @@ module bse_tb;
         if (result_valid !== 1'b1 || result_data !== held_data || result_last !== held_last)
           fail("result beat changed or withdrawn while m_axis_tready was low");
       end
+      if (result_valid === 1'b1 && beat_in_set == 0 && expected_index < expected_count
+          && valid_cycle[expected_index] == 0)
+        valid_cycle[expected_index] = cycle;
       if (result_valid === 1'b1 && m_axis_tready)
         take_result(result_data, result_last);
       held_pending = result_valid === 1'b1 && !m_axis_tready;
@@ -556,6 +636,33 @@ module bse_tb;
     end
   end
 
+  // Recovery holds: m_axis_tready falls once the sets before hold_set are out,
+  // and the count starts when hold_set's first beat is valid.
+  initial forever begin
+    core_step();
+    if (hold_set >= 0 && !hold_armed && expected_index == hold_set && beat_in_set == 0) begin
+      hold_armed        = 1'b1;
+      hold_counting     = 1'b0;
+      held_set          = hold_set;
+      m_axis_tready     = 1'b0;
+      disturbance_start = cycle;
+      disturbance_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    end else if (hold_armed) begin
+      if (!hold_counting && result_valid === 1'b1)
+        hold_counting = 1'b1;
+      if (hold_counting && !hold_forever) begin
+        if (hold_left > 0) begin
+          hold_left--;
+        end else begin
+          m_axis_tready   = 1'b1;
+          hold_armed      = 1'b0;
+          hold_set        = -1;
+          disturbance_end = cycle;
+        end
+      end
+    end
+  end
+
   task automatic wait_sets(input int count, input string what);
     int waited;
     waited = 0;
@@ -580,6 +687,11 @@ module bse_tb;
 
   task automatic note_accept();
     last_accept = cycle;
+    while (first_pointer < expected_count
+           && longint'(set_tlast_index(int'(first_pointer))) - 1023 == accepted_beats) begin
+      first_cycle[first_pointer] = cycle;
+      first_pointer++;
+    end
     while (tlast_pointer < expected_count && longint'(set_tlast_index(tlast_pointer)) == accepted_beats) begin
       tlast_cycle[tlast_pointer] = cycle;
       tlast_pointer++;
@@ -1046,6 +1158,8 @@ module bse_tb;
         fail("core_reset case has no staged word");
       expect_write(REG_BIST_CTRL, 32'h1, RESP_SLVERR);
     end
+    check_staged();
+    expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
     repeat (40) core_step();
 
     // release, then a core access in the first lite cycle after it
@@ -1063,6 +1177,49 @@ module bse_tb;
     end
     core_resets++;
     core_step();
+  endtask
+
+  // The word staged during the first core reset stays staged for the rest of the run.
+  task automatic check_staged();
+    logic [255:0] update;
+    for (int u = 0; u < update_count; u++) begin
+      update = run_data[RUN_UPDATE + u];
+      if (update[143:140] == 4'd2) begin
+        expect_read(REG_WGT_ADDR, {22'h0, update[137:136], update[135:128]}, '1, RESP_OKAY);
+        for (int lane = 0; lane < 4; lane++)
+          expect_read(REG_WGT_LANE + 16'(4 * lane), update[32 * lane +: 32], '1, RESP_OKAY);
+      end
+    end
+  endtask
+
+  // Core reset after a partial snapshot. The source keeps the next beat valid
+  // through the reset, so it opens what the engine must drop up to its tlast.
+  task automatic core_reset_holding(input int next_index);
+    logic [63:0]  entry;
+    logic [259:0] sample;
+    int           held;
+    entry  = play_entry_word(next_index);
+    sample = snapshot_beats[1024 * int'(entry[7:0]) + int'(entry[17:8])];
+    core_rst_n <= 1'b0;
+    held = 0;
+    while (core_pin_delay != 3'b000) begin
+      core_step();
+      held++;
+    end
+
+    // beat 501 waits at the port from here to the release
+    s_axis_tdata  <= sample[255:0];
+    s_axis_tuser  <= sample[259:256];
+    s_axis_tlast  <= 1'b0;
+    s_axis_tvalid <= 1'b1;
+    while (held < CORE_HOLD_RESET) begin
+      core_step();
+      held++;
+    end
+    core_rst_n <= 1'b1;
+    core_resets++;
+    repeat (2) core_step();
+    $display("core reset of %0d cycles with beat %0d held at the port", held, int'(entry[17:8]));
   endtask
 
   // Commit a word, then reset the lite side right after the commit is taken.
@@ -1207,6 +1364,138 @@ module bse_tb;
   endfunction
 
   // =========================================================================
+  // Recovery run
+  // =========================================================================
+  bit commits_running = 1'b0;
+
+  // One staged word committed again and again. It is the base word already in
+  // the table, so every result stays exact while each commit borrows a cycle.
+  task automatic commit_burst();
+    int          sector;
+    int          address;
+    longint      first;
+    sector = 0;
+    while (sector < 15 && !sector_mask[sector])
+      sector++;
+    address = 16 * sector;
+    commits_running = 1'b1;
+    expect_write(REG_WGT_ADDR, {22'h0, 2'd0, 8'(address)}, RESP_OKAY);
+    for (int lane = 0; lane < 4; lane++)
+      expect_write(REG_WGT_LANE + 16'(4 * lane), weights[address][32 * lane +: 32], RESP_OKAY);
+    first = cycle;
+    disturbance_start = cycle;
+    disturbance_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int k = 0; k < COMMIT_COUNT; k++)
+      expect_write(REG_WGT_COMMIT, 32'h1, RESP_OKAY);
+    disturbance_end = cycle;
+    commits_running = 1'b0;
+    $display("%0d commits from cycle %0d to %0d, %0d sets out by then", COMMIT_COUNT, first, cycle,
+             expected_index);
+  endtask
+
+  // History reads around the history writes. A read of the latest finished
+  // entry must be exact. A read of the next entry must be exact once its first
+  // result beat has been out for two cycles, and may return anything before.
+  task automatic poll_history();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          set;
+    int          word;
+    bit          known;
+    while (poll_running) begin
+      repeat ($urandom_range(2, 0))
+        lite_step();
+      known = 1'($urandom_range(1, 0));
+      word  = $urandom_range(7, 0);
+      set   = known ? expected_index - 1 : expected_index;
+      if (set >= 0 && set < expected_count) begin
+        lite_read(REG_HISTORY + 16'(32 * (int'(set_sequence(set)) % 64) + 4 * word), data, response);
+        poll_reads++;
+        if (valid_cycle[set] != 0 && read_ar_cycle >= valid_cycle[set] - 4
+            && read_ar_cycle <= valid_cycle[set] + 4)
+          poll_near_write++;
+        if (response !== RESP_OKAY)
+          fail($sformatf("history read of set %0d: response %b", set, response));
+        else if ((known || (valid_cycle[set] != 0 && read_ar_cycle >= valid_cycle[set] + 2))
+                 && data !== history_from_beat(expected_beat(set, word)))
+          fail($sformatf("history read of set %0d word %0d at cycle %0d: %h, expected %h", set,
+                         word, read_ar_cycle, data, history_from_beat(expected_beat(set, word))));
+      end else begin
+        lite_step();
+      end
+    end
+  endtask
+
+  // The long hold leaves two complete snapshots waiting, and the next first
+  // beat must wait until the running pass and the waiting one hold no more
+  // than ADMIT_LIMIT cycles of work.
+  task automatic check_admission();
+    int     admitted;
+    longint waited;
+    longint low;
+    longint high;
+    admitted = held_set + 1;
+    while (admitted < expected_count && first_cycle[admitted] <= disturbance_end)
+      admitted++;
+    if (held_set < 0 || admitted + 1 >= expected_count) begin
+      fail("admission: the hold never took place");
+      return;
+    end
+    if (tlast_cycle[held_set + 2] == 0 || tlast_cycle[held_set + 2] >= disturbance_end
+        || valid_cycle[held_set + 1] <= disturbance_end)
+      fail($sformatf("admission: sets %0d and %0d were not both waiting at the release",
+                     held_set + 1, held_set + 2));
+    waited = first_cycle[admitted] - done_cycle[held_set];
+    low    = 2 * PASS_CYCLES - ADMIT_LIMIT - 8;
+    high   = 2 * PASS_CYCLES - ADMIT_LIMIT + 64;
+    $display("admission: set %0d out at cycle %0d, set %0d first beat at cycle %0d (%0d later)",
+             held_set, done_cycle[held_set], admitted, first_cycle[admitted], waited);
+    if (waited < low || waited > high)
+      fail($sformatf("admission: first beat %0d cycles after the held results, expected %0d to %0d",
+                     waited, low, high));
+  endtask
+
+  // Results held with two passes waiting and no ingest, then drained
+  task automatic final_probe();
+    logic [31:0] status;
+    int          outstanding;
+    bit          bist_tried;
+    repeat (200) core_step();
+    if (!hold_armed || result_valid !== 1'b1 || expected_count - expected_index != 3)
+      fail($sformatf("final hold: %0d sets outstanding, m_axis_tvalid %b",
+                     expected_count - expected_index, result_valid));
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_BIST_BUSY])
+      fail($sformatf("results held with passes waiting: STATUS %h", status));
+    expect_write(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+    read_status(status);
+    if (!status[STATUS_BUSY] || !status[STATUS_REFUSED] || status[STATUS_BIST_BUSY])
+      fail($sformatf("BIST start with passes waiting: STATUS %h", status));
+
+    hold_forever = 1'b0;
+    hold_left    = 0;
+    bist_tried   = 1'b0;
+    while (expected_index < expected_count) begin
+      outstanding = expected_count - expected_index;
+      read_status(status);
+      if (expected_index < expected_count && !status[STATUS_BUSY])
+        fail($sformatf("STATUS.busy low with %0d result sets outstanding",
+                       outstanding));
+      if (!bist_tried && expected_count - expected_index >= 2) begin
+        bist_tried = 1'b1;
+        expect_write(REG_BIST_CTRL, 32'h1, RESP_OKAY);
+        read_status(status);
+        if (!status[STATUS_REFUSED] || status[STATUS_BIST_BUSY])
+          fail($sformatf("BIST start during the drain: STATUS %h", status));
+      end
+    end
+    repeat (64) core_step();
+    read_status(status);
+    if (status[STATUS_BUSY])
+      fail($sformatf("STATUS.busy still set when idle: %h", status));
+  endtask
+
+  // =========================================================================
   // Stream
   // =========================================================================
   task automatic play_stream();
@@ -1268,6 +1557,35 @@ module bse_tb;
           core_step();
           play_entry(index);
         end
+        EVENT_CORE_HOLD: begin
+          play_entry(index);
+          idle_ingest();
+          segment_first = expected_index;
+          while (segment_first > 0 && set_segment(segment_first - 1) == core_segment)
+            segment_first--;
+          wait_sets(segment_first + param, "before core reset");
+          core_reset_holding(index + 1);
+        end
+        EVENT_COMMITS: begin
+          fork
+            commit_burst();
+          join_none
+          play_entry(index);
+        end
+        EVENT_HOLD: begin
+          wait (!commits_running);
+          hold_left    = HOLD_CYCLES;
+          hold_forever = 1'b0;
+          hold_set     = expected_index_for_entry(index) - 1;
+          play_entry(index);
+        end
+        EVENT_FINAL_HOLD: begin
+          check_admission();
+          poll_running = 1'b0;
+          hold_forever = 1'b1;
+          hold_set     = expected_index_for_entry(index) - 1;
+          play_entry(index);
+        end
         EVENT_CHECK_TABLES: begin
           tables_running = 1'b1;
           fork
@@ -1284,6 +1602,88 @@ module bse_tb;
     end
     idle_ingest();
     count_stalls = 1'b0;
+  endtask
+
+  // =========================================================================
+  // Test mode clocking
+  // =========================================================================
+  bit      scan_counting = 1'b0;
+  int      scan_pulses   = 0;
+  int      lite_pulses   = 0;
+  realtime lite_previous = -1.0;
+  realtime lite_spacing  = 0.0;
+  int      uneven        = 0;
+
+  always @(posedge scan_clk) begin
+    if (scan_counting)
+      scan_pulses++;
+  end
+
+  always @(posedge s_axil_aclk) begin
+    if (scan_counting) begin
+      lite_pulses++;
+      if (lite_previous >= 0.0 && ($realtime - lite_previous < lite_spacing - 0.01
+                                   || $realtime - lite_previous > lite_spacing + 0.01))
+        uneven++;
+      lite_previous = $realtime;
+    end
+  end
+
+  // Domain-0 pulses (s_axil_aclk) against scan_clk over whole scan periods,
+  // counted between falling edges so no window edge meets a pulse.
+  task automatic count_scan_pulses(input bit shift, input int periods);
+    int expected;
+    repeat (10) @(negedge scan_clk);
+    lite_spacing  = shift ? SCAN_PHASES * 5.0 : 5.0;
+    lite_previous = -1.0;
+    scan_pulses   = 0;
+    lite_pulses   = 0;
+    uneven        = 0;
+    scan_counting = 1'b1;
+    repeat (periods) @(negedge scan_clk);
+    scan_counting = 1'b0;
+    expected = shift ? periods / SCAN_PHASES : periods;
+    $display("%s: %0d s_axil_aclk pulses in %0d scan_clk cycles, %0d uneven gaps",
+             shift ? "shift" : "capture", lite_pulses, scan_pulses, uneven);
+    if (scan_pulses != periods || lite_pulses != expected || uneven != 0)
+      fail($sformatf("%s: %0d domain-0 pulses in %0d scan_clk cycles (expected %0d), %0d uneven",
+                     shift ? "shift" : "capture", lite_pulses, scan_pulses, expected, uneven));
+  endtask
+
+  task automatic scan_clocking();
+    int waited;
+    run_started = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    count_scan_pulses(1'b1, 20 * SCAN_PHASES);
+    scan_en = 1'b0;
+    count_scan_pulses(1'b0, 40);
+    scan_en = 1'b1;
+    count_scan_pulses(1'b1, 10 * SCAN_PHASES);
+
+    // both resets on the way out, since shift and capture leave any state
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    core_step();
+    test_mode      = 1'b0;
+    core_rst_n     <= 1'b0;
+    s_axil_aresetn <= 1'b0;
+    repeat (16) core_step();
+    run_started = 1'b1;
+    core_rst_n     <= 1'b1;
+    s_axil_aresetn <= 1'b1;
+    waited = lite_edges;
+    repeat (40) core_step();
+    if (lite_edges - waited < 8) begin
+      fail("s_axil_aclk does not run after test mode");
+      finish_run();
+    end
+    lite_step();
+    lite_align();
+    expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+    expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+    expect_read(REG_HIST_COUNT, 32'h0, '1, RESP_OKAY);
   endtask
 
   // =========================================================================
@@ -1307,8 +1707,12 @@ module bse_tb;
       fail($sformatf("no usable case in %s", path));
       finish_run();
     end
-    for (int k = 0; k < MAX_SETS; k++)
+    for (int k = 0; k < MAX_SETS; k++) begin
       tlast_cycle[k] = 0;
+      first_cycle[k] = 0;
+      valid_cycle[k] = 0;
+      done_cycle[k]  = 0;
+    end
   endtask
 
   initial begin
@@ -1322,7 +1726,8 @@ module bse_tb;
       void'($urandom(seed));
     if (test_name == "bist")
       watchdog_cycles = 300000;
-    load_case();
+    if (test_name != "scan")
+      load_case();
     $display("test %s: %0d entries, %0d result sets, period %0.4f ns",
              test_name, play_count, expected_count, period_ns);
 
@@ -1343,6 +1748,11 @@ module bse_tb;
     lite_align();
     run_started = 1'b1;
 
+    if (test_name == "scan") begin
+      scan_clocking();
+      finish_run();
+    end
+
     gaps_enabled   = (test_name == "tvalid_gaps");
     tready_pattern = (test_name == "backpressure");
     read_delay_max = (test_name == "registers") ? 3 : 0;
@@ -1355,7 +1765,15 @@ module bse_tb;
     end
     load_weights(test_name == "weights");
 
+    if (test_name == "recovery") begin
+      poll_running = 1'b1;
+      fork
+        poll_history();
+      join_none
+    end
     play_stream();
+    if (test_name == "recovery")
+      final_probe();
     check_final();
 
     if (test_name == "registers") begin
@@ -1370,6 +1788,21 @@ module bse_tb;
       expect_read(REG_WGT_ADDR, {22'h0, update[137:136], update[135:128]}, '1, RESP_OKAY);
       for (int lane = 0; lane < 4; lane++)
         expect_read(REG_WGT_LANE + 16'(4 * lane), update[32 * lane +: 32], '1, RESP_OKAY);
+    end
+
+    if (test_name == "recovery") begin
+      $display("%0d sets held to the %0d-cycle latency limit, %0d history reads, %0d near a write",
+               latency_checked, LATENCY_LIMIT, poll_reads, poll_near_write);
+      if (latency_checked < 6)
+        fail($sformatf("only %0d sets under the latency limit", latency_checked));
+    end
+
+    // Z2 in set 3 takes Z0's slot while Z0's pass still runs
+    if (test_name == "exponent") begin
+      $display("exponent: set 1 tlast at cycle %0d, set 3 first beat at cycle %0d, set 1 first result at cycle %0d",
+               tlast_cycle[1], first_cycle[3], valid_cycle[1]);
+      if (first_cycle[3] == 0 || first_cycle[3] >= valid_cycle[1] - 12)
+        fail("exponent: set 3 began after the pass of set 1 had ended");
     end
 
     if (test_name == "backpressure" && stall_cycles == 0)

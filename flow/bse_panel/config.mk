@@ -103,5 +103,12 @@ export CHECK_PIN_CHANNELS = 2
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# Repair waits for the constraints to be read on the built tree, and SRAM
+# clock pins stay off the net while the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_LIB)/sram_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/post_cts.tcl
+
+# SRAMs are clocked from two buffer stages above their nearest leaf, about
+# 60 ps ahead of the registers at SS (derived in runs/panel_cts.rst).
+export SRAM_CLOCK_LEVELS      = 3

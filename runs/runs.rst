@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs that decided something
+.. ===========================================================================
+
+==========
+Flow runs
+==========
+
+Each run below is described in its own record in this folder. The table gives the last stage
+reached, slack at that stage (setup at SS, hold at FF, in ps, one corner a session), global-route
+overflow, the router's violation count and the standard-cell area without SRAMs and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 9 9 9 9 8 11
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+   * - ``panel_cts`` 1
+     - f1386cb +
+     - CTS
+     - -21.7
+     - -21.7
+     - +10.0
+     - n/a
+     - n/a
+     - 5,214
+   * - ``panel_cts`` 2
+     - f1386cb +
+     - CTS
+     - 0.0
+     - 0.0
+     - +10.0
+     - n/a
+     - n/a
+     - 5,192
+   * - ``panel_route`` 1
+     - f1386cb +
+     - global route
+     - 0.0
+     - 0.0
+     - +10.0
+     - 0
+     - n/a
+     - 5,199
+
+RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
+first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
+of the working tree. ``bse_fine_mac.v`` has changed since (17:03 commit, 17:24 working copy), and
+those changes are not in it.
