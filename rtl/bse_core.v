@@ -2,7 +2,7 @@
 // bse_core.v : core_clk datapath and control of the top
 // ===========================================================================
 module bse_core #(
-  parameter FINE_MULTS = 8
+  parameter FINE_MULTS = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

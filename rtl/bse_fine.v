@@ -2,7 +2,7 @@
 // bse_fine.v : fine beam search, ranking and results stream
 // ===========================================================================
 module bse_fine #(
-  parameter FINE_MULTS = 8
+  parameter FINE_MULTS = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

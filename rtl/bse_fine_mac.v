@@ -2,7 +2,7 @@
 // bse_fine_mac.v : fine beam partial sums over the panel antennas
 // ===========================================================================
 module bse_fine_mac #(
-  parameter FINE_MULTS = 8
+  parameter FINE_MULTS = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -2,7 +2,7 @@
 // bse_fine_sequencer.v : fine pass read order and weight write slots
 // ===========================================================================
 module bse_fine_sequencer #(
-  parameter FINE_MULTS = 8
+  parameter FINE_MULTS = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

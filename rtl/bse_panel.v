@@ -2,7 +2,7 @@
 // bse_panel.v : one 4x4 antenna panel partition
 // ===========================================================================
 module bse_panel #(
-  parameter FINE_MULTS = 8
+  parameter FINE_MULTS = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,
