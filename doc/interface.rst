@@ -108,8 +108,11 @@ Complete snapshots take slots 0 and 1 in turn. A discarded one frees its slot fo
 - on a beat whose RE would be written into the slot of a fine pass that is waiting, or that is
   running and has not yet moved past that RE.
 
-At ``FINE_MULTS`` = 8 none of these stalls occurs with back-to-back snapshots and the results
-stream never held.
+The design is built with ``FINE_MULTS`` = 4, so a pass takes 2,048 cycles and back-to-back
+snapshots are throttled to one a pass by the first rule. A snapshot's latency from its last beat to
+its last result beat is then at most 2,400 cycles while the results stream is not held and no
+weight is written. At ``FINE_MULTS`` = 8 none of these stalls occurs with back-to-back snapshots and
+the results stream never held, and the latency is at most 1,400 cycles.
 
 2.2 Fine pass
 -------------

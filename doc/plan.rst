@@ -45,8 +45,18 @@ synthesis is recorded in section 2.1.
 2.1 Choice of FINE_MULTS
 ------------------------
 The value is chosen at the first synthesis as the one that brings the partition nearer 24,000
-cells, without padding or cutting the function. The counts and the choice are entered here from
-the first synthesis run.
+cells, without padding or cutting the function. The flow's synthesis of the partition gave the
+counts below (logic cells without buffers and ties, ``make panel-count``).
+
+============  ============  ==========================
+FINE_MULTS    Logic cells   Distance from 24,000
+============  ============  ==========================
+4             24,464        464
+8             31,965        7,965
+============  ============  ==========================
+
+``FINE_MULTS`` is therefore 4. A fine pass takes 2,048 cycles, the latency limit is 2,400 cycles,
+and back-to-back snapshots are throttled by the admission rule of section 5.
 
 3 Clocks and modes
 ==================
@@ -97,19 +107,24 @@ cycle. The combiner adds them, squares the sum and accumulates it for the beam o
 At the end of the pass the 32 beam powers are scaled by the pick's exponent, ranked, and the best
 eight are copied into the results buffer, written into the history and sent as eight beats.
 
-The latency budget at ``FINE_MULTS`` = 8 is given below. It counts from the last ingest beat of a
-snapshot to its last result beat, with ``m_axis_tready`` high and no weight write.
+The latency budget is given below for both sizes. It counts from the last ingest beat of a
+snapshot to its last result beat, with ``m_axis_tready`` high and no weight write. A pass starts
+when the snapshot's coarse stage and pick are done (50 cycles) and the pass ahead has finished.
+Under back-to-back traffic at 4 multiplies the admission rule lets at most 1,300 cycles of work
+ahead of a snapshot's first beat, so its pass starts at most 277 cycles after its last beat.
 
-==============================================  ==========
-Step                                            Cycles
-==============================================  ==========
-Last subband taken, summed, written, tracked    30
-Pick of four sectors                            20
-Fine pass (32 beams x 16 REs x 2 halves)        1,024
-Partition pipeline and combiner                 12
-Ranking and eight result beats                  40
-Total, against 1,400                            1,126
-==============================================  ==========
+==============================================  ==========  ==========
+Step                                            8 mults     4 mults
+==============================================  ==========  ==========
+Coarse stage, pick, or the pass ahead           50          277
+Fine pass (32 beams x 16 REs x 16 antennas)     1,024       2,048
+Partition pipeline and combiner                 14          14
+Ranking and eight result beats                  13          13
+Total                                           1,101       2,352
+Limit                                           1,400       2,400
+==============================================  ==========  ==========
+
+The bench's workload run gives the measured figure.
 
 The measured figure comes from the testbench's workload run (``FIGURE cycles``) and is entered in
 the README with its run.
@@ -133,7 +148,8 @@ The admission rule holds the first beat of a snapshot while the fine work still 
 (the running pass, waiting passes and snapshots whose coarse stage has not finished, at 8,192 /
 ``FINE_MULTS`` cycles each) exceeds 1,300 cycles. At 8 multiplies it never acts on back-to-back
 traffic, since at most one full pass and part of another are outstanding. At 4 multiplies it
-limits the backlog so that a snapshot's latency stays near 2,150 cycles against 2,400. The same
+throttles back-to-back traffic to one snapshot per pass and holds a snapshot's latency to about
+2,352 cycles against 2,400. The same
 rule at both sizes also bounds the latency when the results stream is held.
 
 6 Resets
