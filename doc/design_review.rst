@@ -31,15 +31,15 @@ Whether each test or run has been made, and its result, is stated in the README 
      - The pass reads in ascending RE order and n+2's writes follow it through the same slot, each
        half-word in a cycle in which the pass reads the other bank. Ingest stalls only when a write
        would overtake the pass.
-     - tb:workload (back-to-back snapshots, picks on subband 0, stall count 0)
+     - tb:workload (back-to-back snapshots with picks on subband 0; no stall is allowed at 8
+       multiplies, and at the built value of 4 the latency bound of 2,400 cycles is checked)
    * - R2
      - At 4 multiplies a second back-to-back snapshot completes about 3,164 cycles after its last
        beat, against 2,400.
      - serious
      - Only 4 and 8 are built. A snapshot's first beat waits while more than 1,300 cycles of fine
        work are outstanding.
-     - tb:workload on a copy built with ``FINE_MULTS`` = 4 (``make bench-fine4``), recorded in
-       ``runs/``
+     - tb:workload and tb:recovery, since 4 is the built value
    * - R3
      - Sample words carry no exponent, so REs of different scale are ranked as equals, and an
        applied exponent needs 60 bits in a 32-bit table.
