@@ -49,15 +49,16 @@ export HOLD_SLACK_MARGIN  = 10
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Side P of the square partition at 54% utilization, from the first full
-# pass to placement (32,233 cells synthesized, 2,956 scan flops):
-#   placed cells with scan flops and taps   4,950 um2
-#   tree, hold buffers and repair, 10%        495 um2
+# Side P of the square partition at 54% utilization, from the pass to
+# placement at FINE_MULTS = 4 (24,464 logic cells synthesized, 2,692 scan
+# flops, side 145.8 um, 55.1% placed):
+#   placed cells with scan flops and taps   4,001 um2
+#   tree, hold buffers and repair, 10%        400 um2
 #   SRAMs, 5 x 16.72 x 84 um                7,022 um2
-#   core area at 54%                       23,087 um2   (563 rows, 152.01 um)
+#   core area at 54%                       21,154 um2   (539 rows, 145.53 um)
 # The core edge sits 2.16 um inside the die (8 rows, 40 sites, 45 M4
-# tracks), so P = 152.01 + 4.32 um.
-export PANEL_SIDE     ?= 156.33
+# tracks), so P = 145.53 + 4.32 um.
+export PANEL_SIDE     ?= 149.85
 export CORE_MARGIN_UM  = 2.16
 export DIE_AREA        = 0 0 $(PANEL_SIDE) $(PANEL_SIDE)
 export CORE_AREA       = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \

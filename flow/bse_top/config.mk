@@ -55,19 +55,19 @@ export HOLD_SLACK_MARGIN  = 10
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline from the partition side P = 156.33 um. The core sits 1.08 um
+# Outline from the partition side P = 149.85 um. The core sits 1.08 um
 # (4 rows) inside the die, so that the outer rails get their vias.
 #   core height  south row 6.21 + 2P + channel 12.15 + north row 12,
-#                rounded up to 1,271 rows                     343.17 um
-#   die height   343.17 + 2 x 1.08                            345.33 um
-#   die width    1.2 x 345.33, whole sites in the core        414.396 um
-#   strip        die width - 1.08 - 2P - spine 12.042          88.61 um
-export PANEL_SIDE   = 156.33
+#                rounded up to 1,223 rows                     330.21 um
+#   die height   330.21 + 2 x 1.08                            332.37 um
+#   die width    1.2 x 332.37, whole sites in the core        398.844 um
+#   strip        die width - 1.08 - 2P - spine 12.042          86.02 um
+export PANEL_SIDE   = 149.85
 export TOP_CHANNEL  = 12.15
 export TOP_SPINE    = 12.042
 export TOP_SOUTH    = 6.21
-export DIE_AREA     = 0 0 414.396 345.33
-export CORE_AREA    = 1.08 1.08 413.316 344.25
+export DIE_AREA     = 0 0 398.844 332.37
+export CORE_AREA    = 1.08 1.08 397.764 331.29
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
