@@ -58,6 +58,9 @@
   "data": [
    "tests/cases"
   ],
+  "defines": [
+   "FINE_MULTS=4"
+  ],
   "seconds": 40,
   "instance": "dut.u_panel0",
   "plusargs": [

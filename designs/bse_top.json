@@ -70,6 +70,9 @@
   "data": [
    "tests/cases"
   ],
+  "defines": [
+   "FINE_MULTS=4"
+  ],
   "seconds": 40,
   "plusargs": [
    "+test=workload",

@@ -154,7 +154,9 @@ A second reading of the plan found the cases below.
      - serious
      - Each pick carries its own exponent to the fine pass, and the slot's exponent store is not
        read after the pick.
-     - tb:exponent (slot reuse with different exponents on the picked subband)
+     - tb:exponent (slot reuse with different exponents on the picked subband). At the built
+       value of 4 a pass is longer than the admission limit, so n+2 cannot enter n's slot before
+       pass n ends, and the run checks that order instead.
    * - S2
      - Cycles lent to weight writes or lost to a held results stream are never recovered at 8
        multiplies, so later snapshots stay above 1,400 cycles.

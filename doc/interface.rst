@@ -119,8 +119,10 @@ the results stream never held, and the latency is at most 1,400 cycles.
 A pass visits the picked subbands in ascending order. Within a subband it takes the REs in ascending
 order, and for each RE every beam of every sector that picked that subband, sectors ascending, beams
 0 to 7, half 0 then half 1. A pass takes 8192 / ``FINE_MULTS`` cycles plus the cycles lent to weight
-writes. A pass starts only when the results buffer is empty, so the previous results stream has
-completed.
+writes. A pass starts only when the results buffer is empty and no finished ranking is waiting
+for it. A pass can therefore start while the previous pass issues its last reads, and the ranking
+of a pass that ends while the buffer is full waits until the buffer is empty. At most two passes
+are in flight.
 
 2.3 Weight writes
 -----------------
@@ -135,9 +137,9 @@ word again.
 2.4 Results stream
 ------------------
 ``m_axis_tvalid`` and the data are held until ``m_axis_tready``. A pass does not start while the
-results buffer holds results, so backpressure delays later passes and, through the ingest rule,
-stalls ingest, but never loses or reorders a result. The history entry is written when the results
-enter the buffer.
+results buffer holds results or a finished ranking waits (section 2.2), so backpressure delays
+later passes and, through the ingest rule, stalls ingest, but never loses or reorders a result. The
+history entry is written when the results enter the buffer.
 
 2.5 Downlink bus
 ----------------

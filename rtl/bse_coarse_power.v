@@ -50,43 +50,48 @@ module bse_coarse_power (
   // -------------------------------------------------------------------------
   // Pipeline control
   // -------------------------------------------------------------------------
-  // Stages: column transform, row transform, squares, accumulation
+  // Stages: row pairs, column twiddle, row transform, squares, accumulation
+  reg       pair_valid;
   reg       column_valid;
   reg       dft_valid;
   reg       power_valid;
+  reg [1:0] pair_row;
   reg [1:0] column_row;
   reg [1:0] dft_row;
   reg [1:0] power_row;
-  reg [2:0] first_chain;
-  reg [2:0] last_chain;
+  reg [3:0] first_chain;
+  reg [3:0] last_chain;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      pair_valid   <= 1'b0;
       column_valid <= 1'b0;
       dft_valid    <= 1'b0;
       power_valid  <= 1'b0;
     end else begin
-      column_valid <= row_active && !ing_clear;
+      pair_valid   <= row_active && !ing_clear;
+      column_valid <= pair_valid && !ing_clear;
       dft_valid    <= column_valid && !ing_clear;
       power_valid  <= dft_valid && !ing_clear;
     end
   end
 
   always @(posedge clk) begin
-    column_row  <= row;
+    pair_row    <= row;
+    column_row  <= pair_row;
     dft_row     <= column_row;
     power_row   <= dft_row;
-    first_chain <= {first_chain[1:0], beat_first};
-    last_chain  <= {last_chain[1:0], beat_last};
+    first_chain <= {first_chain[2:0], beat_first};
+    last_chain  <= {last_chain[2:0], beat_last};
   end
 
-  wire power_last = last_chain[2];
+  wire power_last = last_chain[3];
 
   wire pipe_clk;
 
   bse_clock_gate u_pipe_gate (
     .clk        (clk),
-    .enable     (row_active || column_valid || dft_valid),
+    .enable     (row_active || pair_valid || column_valid || dft_valid),
     .test_enable(test_mode),
     .gated_clk  (pipe_clk)
   );
@@ -183,7 +188,7 @@ module bse_coarse_power (
   wire [111:0] group_read = accumulator[112*column_row +: 112];
 
   always @(posedge pipe_clk) begin
-    previous <= first_chain[0] ? 112'd0 : group_read;
+    previous <= first_chain[1] ? 112'd0 : group_read;
   end
 
   generate

@@ -57,7 +57,7 @@ module bse_core #(
   input  wire [127:0] wgt_stage_data
 );
 
-  localparam PASS_CYCLES = 8192 / FINE_MULTS;
+  localparam [15:0] PASS_CYCLES = 8192 / FINE_MULTS;
 
   // ---------------------------------------------------------------------------
   // Nets

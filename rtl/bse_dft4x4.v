@@ -9,21 +9,20 @@ module bse_dft4x4 (
 );
 
   // -------------------------------------------------------------------------
-  // Column transform for output row u
+  // Row pairs of each column
   // -------------------------------------------------------------------------
-  // Y[u][n] = (x0 + (-1)^u x2) + (-j)^u (x1 + (-1)^u x3), rows m = 0..3 of
-  // column n. The row is constant for a cycle, so every add/subtract takes its
-  // sign as an inverted operand and a carry in.
-  wire odd_row  = row[0];
-  wire neg_re   = row[1];
-  wire neg_im   = row[0] ^ row[1];
-
-  wire [39:0] column_re;
-  wire [39:0] column_im;
+  // Y[u][n] = (x0 + (-1)^u x2) + (-j)^u (x1 + (-1)^u x3) over the rows m of
+  // column n. The row is constant for a cycle, so every add/subtract takes
+  // its sign as an inverted operand and a carry in.
+  wire        odd_row = row[0];
+  wire [35:0] even_re;
+  wire [35:0] even_im;
+  wire [35:0] odd_re;
+  wire [35:0] odd_im;
 
   genvar n;
   generate
-    for (n = 0; n < 4; n = n + 1) begin : g_column
+    for (n = 0; n < 4; n = n + 1) begin : g_pair
       wire [7:0] x0_re = samples[16*n+15      -: 8];
       wire [7:0] x0_im = samples[16*n+7       -: 8];
       wire [7:0] x1_re = samples[16*(n+4)+15  -: 8];
@@ -33,18 +32,47 @@ module bse_dft4x4 (
       wire [7:0] x3_re = samples[16*(n+12)+15 -: 8];
       wire [7:0] x3_im = samples[16*(n+12)+7  -: 8];
 
-      // even and odd rows
-      wire [8:0] even_re = {x0_re[7], x0_re} + ({x2_re[7], x2_re} ^ {9{odd_row}}) + {8'd0, odd_row};
-      wire [8:0] even_im = {x0_im[7], x0_im} + ({x2_im[7], x2_im} ^ {9{odd_row}}) + {8'd0, odd_row};
-      wire [8:0] odd_re  = {x1_re[7], x1_re} + ({x3_re[7], x3_re} ^ {9{odd_row}}) + {8'd0, odd_row};
-      wire [8:0] odd_im  = {x1_im[7], x1_im} + ({x3_im[7], x3_im} ^ {9{odd_row}}) + {8'd0, odd_row};
+      assign even_re[9*n +: 9] = {x0_re[7], x0_re} + ({x2_re[7], x2_re} ^ {9{odd_row}}) + {8'd0, odd_row};
+      assign even_im[9*n +: 9] = {x0_im[7], x0_im} + ({x2_im[7], x2_im} ^ {9{odd_row}}) + {8'd0, odd_row};
+      assign odd_re[9*n +: 9]  = {x1_re[7], x1_re} + ({x3_re[7], x3_re} ^ {9{odd_row}}) + {8'd0, odd_row};
+      assign odd_im[9*n +: 9]  = {x1_im[7], x1_im} + ({x3_im[7], x3_im} ^ {9{odd_row}}) + {8'd0, odd_row};
+    end
+  endgenerate
 
-      // twiddle (-j)^u by swap and sign
-      wire [8:0] turn_re = odd_row ? odd_im : odd_re;
-      wire [8:0] turn_im = odd_row ? odd_re : odd_im;
+  reg [35:0] even_re_q;
+  reg [35:0] even_im_q;
+  reg [35:0] odd_re_q;
+  reg [35:0] odd_im_q;
+  reg [1:0]  pair_row;
 
-      assign column_re[10*n +: 10] = {even_re[8], even_re} + ({turn_re[8], turn_re} ^ {10{neg_re}}) + {9'd0, neg_re};
-      assign column_im[10*n +: 10] = {even_im[8], even_im} + ({turn_im[8], turn_im} ^ {10{neg_im}}) + {9'd0, neg_im};
+  always @(posedge clk) begin
+    even_re_q <= even_re;
+    even_im_q <= even_im;
+    odd_re_q  <= odd_re;
+    odd_im_q  <= odd_im;
+    pair_row  <= row;
+  end
+
+  // -------------------------------------------------------------------------
+  // Column twiddle
+  // -------------------------------------------------------------------------
+  // (-j)^u by swap and sign
+  wire turn   = pair_row[0];
+  wire neg_re = pair_row[1];
+  wire neg_im = pair_row[0] ^ pair_row[1];
+
+  wire [39:0] column_re;
+  wire [39:0] column_im;
+
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_column
+      wire [8:0] a_re    = even_re_q[9*n +: 9];
+      wire [8:0] a_im    = even_im_q[9*n +: 9];
+      wire [8:0] turn_re = turn ? odd_im_q[9*n +: 9] : odd_re_q[9*n +: 9];
+      wire [8:0] turn_im = turn ? odd_re_q[9*n +: 9] : odd_im_q[9*n +: 9];
+
+      assign column_re[10*n +: 10] = {a_re[8], a_re} + ({turn_re[8], turn_re} ^ {10{neg_re}}) + {9'd0, neg_re};
+      assign column_im[10*n +: 10] = {a_im[8], a_im} + ({turn_im[8], turn_im} ^ {10{neg_im}}) + {9'd0, neg_im};
     end
   endgenerate
 

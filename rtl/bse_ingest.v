@@ -2,7 +2,7 @@
 // bse_ingest.v : ingest register, snapshot framing and admission
 // ===========================================================================
 module bse_ingest #(
-  parameter PASS_CYCLES = 1024
+  parameter [15:0] PASS_CYCLES = 16'd1024
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -207,9 +207,9 @@ module bse_ingest #(
 
   always @(posedge clk) begin
     remaining_q <= fine_remaining;
-    backlog     <= {3'd0, remaining_q} + outstanding * PASS_CYCLES;
+    backlog     <= {3'd0, remaining_q} + {13'd0, outstanding} * PASS_CYCLES;
     over        <= (backlog > ADMIT_LIMIT);
-    over_plus   <= ({1'b0, backlog} + PASS_CYCLES > {1'b0, ADMIT_LIMIT});
+    over_plus   <= ({1'b0, backlog} + {1'b0, PASS_CYCLES} > {1'b0, ADMIT_LIMIT});
   end
 
   // ---------------------------------------------------------------------------

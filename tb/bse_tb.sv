@@ -63,10 +63,27 @@ module bse_tb;
   localparam int RESULT_TIMEOUT = 60000;
   localparam int BIST_MIN       = 2560;
 
-  // Fine work per pass and the admission limit at FINE_MULTS = 8
-  localparam int PASS_CYCLES     = 1024;
+  // The design's FINE_MULTS comes in as a define, since the bench cannot read
+  // the parameter. A missing define gives 0, which every run rejects.
+`ifdef FINE_MULTS
+  localparam int FINE_MULTS      = `FINE_MULTS;
+`else
+  localparam int FINE_MULTS      = 0;
+`endif
+
+  // Fine work and timing limits
+  localparam int PASS_CYCLES     = (FINE_MULTS > 0) ? 8192 / FINE_MULTS : 1;
   localparam int ADMIT_LIMIT     = 1300;
-  localparam int LATENCY_LIMIT   = 1400;
+  localparam int LATENCY_LIMIT   = (FINE_MULTS == 8) ? 1400 : 2400;
+  // pass end to first result beat, at most
+  localparam int RESULT_BUDGET   = 12 + 40;
+  // most passes that can wait with none running, and the first-beat wait
+  // once they start back to back
+  localparam int WAITING_PASSES  = ADMIT_LIMIT / PASS_CYCLES + 1;
+  localparam int ADMIT_WAIT      = WAITING_PASSES * PASS_CYCLES - ADMIT_LIMIT;
+  // snapshot n+2 can enter slot n during pass n only if one outstanding pass
+  // leaves room under the admission limit
+  localparam bit SLOT_OVERLAP    = PASS_CYCLES <= ADMIT_LIMIT;
   localparam int COMMIT_COUNT    = 300;
   localparam int HOLD_CYCLES     = 3000;
   localparam int CORE_HOLD_RESET = 20;
@@ -567,6 +584,9 @@ module bse_tb;
       if (latency > worst_latency)
         worst_latency = latency;
       done_cycle[expected_index] = cycle + 1;
+
+      if (test_name == "workload" && latency > LATENCY_LIMIT)
+        fail($sformatf("set %0d: latency %0d, limit %0d", expected_index, latency, LATENCY_LIMIT));
 
       // bound after a disturbance, for sets whose ingest began once it was over
       if (test_name == "recovery" && first_cycle[expected_index] > disturbance_end
@@ -1426,9 +1446,9 @@ module bse_tb;
     end
   endtask
 
-  // The long hold leaves two complete snapshots waiting, and the next first
-  // beat must wait until the running pass and the waiting one hold no more
-  // than ADMIT_LIMIT cycles of work.
+  // The long hold leaves WAITING_PASSES complete snapshots waiting. Once the
+  // held results are out the passes run back to back, and the next first beat
+  // waits until they hold no more than ADMIT_LIMIT cycles of work.
   task automatic check_admission();
     int     admitted;
     longint waited;
@@ -1437,19 +1457,21 @@ module bse_tb;
     admitted = held_set + 1;
     while (admitted < expected_count && first_cycle[admitted] <= disturbance_end)
       admitted++;
-    if (held_set < 0 || admitted + 1 >= expected_count) begin
+    if (held_set < 0 || admitted + 1 >= expected_count
+        || held_set + WAITING_PASSES >= expected_count) begin
       fail("admission: the hold never took place");
       return;
     end
-    if (tlast_cycle[held_set + 2] == 0 || tlast_cycle[held_set + 2] >= disturbance_end
+    if (tlast_cycle[held_set + WAITING_PASSES] == 0
+        || tlast_cycle[held_set + WAITING_PASSES] >= disturbance_end
         || valid_cycle[held_set + 1] <= disturbance_end)
-      fail($sformatf("admission: sets %0d and %0d were not both waiting at the release",
-                     held_set + 1, held_set + 2));
+      fail($sformatf("admission: sets %0d to %0d were not all waiting at the release",
+                     held_set + 1, held_set + WAITING_PASSES));
     waited = first_cycle[admitted] - done_cycle[held_set];
-    low    = 2 * PASS_CYCLES - ADMIT_LIMIT - 8;
-    high   = 2 * PASS_CYCLES - ADMIT_LIMIT + 64;
-    $display("admission: set %0d out at cycle %0d, set %0d first beat at cycle %0d (%0d later)",
-             held_set, done_cycle[held_set], admitted, first_cycle[admitted], waited);
+    low    = ADMIT_WAIT - 8;
+    high   = ADMIT_WAIT + 64;
+    $display("admission: set %0d out at cycle %0d, set %0d first beat at cycle %0d (%0d later, %0d expected)",
+             held_set, done_cycle[held_set], admitted, first_cycle[admitted], waited, ADMIT_WAIT);
     if (waited < low || waited > high)
       fail($sformatf("admission: first beat %0d cycles after the held results, expected %0d to %0d",
                      waited, low, high));
@@ -1724,12 +1746,16 @@ module bse_tb;
     end
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if (FINE_MULTS != 4 && FINE_MULTS != 8) begin
+      fail($sformatf("FINE_MULTS define is %0d, expected 4 or 8", FINE_MULTS));
+      finish_run();
+    end
     if (test_name == "bist")
       watchdog_cycles = 300000;
     if (test_name != "scan")
       load_case();
-    $display("test %s: %0d entries, %0d result sets, period %0.4f ns",
-             test_name, play_count, expected_count, period_ns);
+    $display("test %s: %0d entries, %0d result sets, period %0.4f ns, FINE_MULTS %0d",
+             test_name, play_count, expected_count, period_ns, FINE_MULTS);
 
     // both resets, then the lite clock must come up
     repeat (16) core_step();
@@ -1797,12 +1823,22 @@ module bse_tb;
         fail($sformatf("only %0d sets under the latency limit", latency_checked));
     end
 
-    // Z2 in set 3 takes Z0's slot while Z0's pass still runs
+    // Z2 in set 3 takes Z0's slot while Z0's pass still runs. Where one
+    // outstanding pass already exceeds ADMIT_LIMIT, set 3 must instead wait
+    // for the pass of set 2 to do PASS_CYCLES - ADMIT_LIMIT cycles of work.
     if (test_name == "exponent") begin
       $display("exponent: set 1 tlast at cycle %0d, set 3 first beat at cycle %0d, set 1 first result at cycle %0d",
                tlast_cycle[1], first_cycle[3], valid_cycle[1]);
-      if (first_cycle[3] == 0 || first_cycle[3] >= valid_cycle[1] - 12)
-        fail("exponent: set 3 began after the pass of set 1 had ended");
+      if (SLOT_OVERLAP) begin
+        if (first_cycle[3] == 0 || first_cycle[3] >= valid_cycle[1] - 12)
+          fail("exponent: set 3 began after the pass of set 1 had ended");
+      end else begin
+        $display("exponent: no slot overlap at FINE_MULTS %0d, set 3 first beat due from cycle %0d",
+                 FINE_MULTS, valid_cycle[1] - RESULT_BUDGET + PASS_CYCLES - ADMIT_LIMIT);
+        if (first_cycle[3] == 0 || valid_cycle[1] == 0
+            || first_cycle[3] < valid_cycle[1] - RESULT_BUDGET + PASS_CYCLES - ADMIT_LIMIT)
+          fail("exponent: set 3 admitted before the pass of set 2 could bring the work under the limit");
+      end
     end
 
     if (test_name == "backpressure" && stall_cycles == 0)
@@ -1810,7 +1846,9 @@ module bse_tb;
     if (test_name == "workload") begin
       $display("FIGURE cycles %0d", worst_latency);
       $display("FIGURE stall_cycles %0d", stall_cycles);
-      if (stall_cycles != 0)
+      if (expected_count < 4)
+        fail($sformatf("workload of %0d snapshots, at least 4 needed", expected_count));
+      if (FINE_MULTS == 8 && stall_cycles != 0)
         fail($sformatf("%0d ingest stall cycles at the full ingest rate", stall_cycles));
     end else begin
       $display("worst latency %0d cycles, %0d stall cycles", worst_latency, stall_cycles);
