@@ -53,7 +53,9 @@ bench-panel:
 early-panel: panel-place
 	$(SIGNOFF) run signoff/bse_panel.toml --early $(PANEL_RESULTS)/3_place.odb --out build/signoff/bse_panel.early
 
-early-top: top-synth
+early-top:
+	$(MAKE) -f flow.mk panel-views PANEL_VIEW_STAGE=3_place
+	$(MAKE) -f flow.mk top-synth
 	$(SIGNOFF) run signoff/bse_top.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff/bse_top.early
 
 # ----------------------------------------------------------------------------
