@@ -11,6 +11,7 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.produce_placement_blockages = False
 config.produce_regions = True
+config.produce_special_routing = False
 
 view = pya.LayoutView()
 view.load_layout(def_file if False else globals()["def"], options, True)
@@ -19,4 +20,4 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(out, 800, 800)
+view.save_image(out, 640, 640)

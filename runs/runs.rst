@@ -8,7 +8,8 @@ Flow runs
 
 Each run below is described in its own record in this folder. The table gives the last stage
 reached, slack at that stage (setup at SS, hold at FF, in ps, one corner a session), global-route
-overflow, the router's violation count and the standard-cell area without SRAMs and taps.
+overflow, the router's violation count and the standard-cell area without SRAMs and taps. The
+hold figure of a routed run is sign-off's, the others are the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,15 @@ overflow, the router's violation count and the standard-cell area without SRAMs 
      - +10.0
      - 0
      - n/a
+     - 5,199
+   * - ``panel_route`` 2
+     - f1386cb +
+     - final, views
+     - 0.0
+     - 0.0
+     - -3.7
+     - 0
+     - 0
      - 5,199
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was

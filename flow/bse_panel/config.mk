@@ -44,7 +44,9 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired with 15 ps in hand, because extraction after routing
+# took 13.7 ps from the 10 ps margin of the first routed pass.
+export HOLD_SLACK_MARGIN  = 15
 
 # ----------------------------------------------------------------------------
 # Floorplan
