@@ -60,8 +60,31 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 0
      - 0
      - 5,199
+   * - ``fine4_place`` panel
+     - f081890 +
+     - placement
+     - 0.0
+     - 0.0
+     - +8.5
+     - n/a
+     - n/a
+     - 4,002
+   * - ``fine4_place`` top
+     - f081890 +
+     - placement
+     - -38.6
+     - -328.8
+     - +15.8
+     - n/a
+     - n/a
+     - n/a
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
 of the working tree. ``bse_fine_mac.v`` has changed since (17:03 commit, 17:24 working copy), and
 those changes are not in it.
+
+RTL ``f081890 +`` is the first commit at ``FINE_MULTS`` = 4 with the working copies of
+``bse_coarse_power.v``, ``bse_dft4x4.v`` and ``bse_ingest.v`` as of 18:50, which were committed in
+6b321a5. The top row is timed from views of that placed partition (placement estimates, no clock
+tree), so its slack leaves out paths inside the partitions.
