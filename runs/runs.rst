@@ -78,6 +78,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - n/a
      - n/a
      - n/a
+   * - ``fine4_route`` panel
+     - f081890 +
+     - final, GDS
+     - 0.0
+     - 0.0
+     - +8.3
+     - 0
+     - 0
+     - 4,339
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
