@@ -20,9 +20,9 @@ The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are speci
 ## Status
 
 The design is not signed off. The RTL, the reference model and the testbench are complete at full
-size, both levels are placed on their designed floorplans with func timing at SS within the
-placement target, and a trial pass of the partition (from the earlier 8-multiply netlist) has
-routed clean. No level has had a whole `signoff run`, and every open item is listed in
+size, both levels are placed on their designed floorplans, and the partition is routed to GDS with its
+sign-off timing and layout groups met in every mode at SS, TT and FF
+([runs/signoff_panel4.rst](runs/signoff_panel4.rst)). No level has had a whole `signoff run`, and every open item is listed in
 [signoff/pending](signoff/pending). `FINE_MULTS` is 4, the size nearer the partition's
 24,000-cell estimate at the first count ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
@@ -37,13 +37,14 @@ The targets and the measured figures are given below. Each figure names its run 
 | Mutants, partition | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | CI, 6b321a5 |
 | Partition placed WNS, func, SS | -45 ps | +3.2 ps | `fine4_place`, f081890 + |
 | Top placed WNS, func, SS | -45 ps | -38.6 ps | `fine4_place`, f081890 + |
-| Partition utilization | 54% final | 52.1% placed | `fine4_place` |
+| Partition setup, every mode, SS (extracted) | 0 | +13.2 ps | `signoff_panel4`, f081890 + |
+| Partition hold, every mode, FF (extracted) | 0 | +5.4 ps | `signoff_panel4`, f081890 + |
+| Partition static IR at workload power | 0.7% | 0.659% (estimate, Liberty SRAM power) | `signoff_panel4`, f081890 + |
+| Partition utilization | 54% final | 54.07% routed | `signoff_panel4` |
 | Top own-area utilization | 52% | about 12% (no floorplan can reach it) | `fine4_place` |
 | Outline | 1.2:1 | 398.844 x 332.37 um | `flow/bse_top/config.mk` |
-| Routing, partition | no violations, no overflow | 0 and 0 on the 8-multiply trial | `panel_route` 2, f1386cb + |
-| Hold at FF, partition | met | -3.7 ps on the 8-multiply trial | `panel_route` 2 |
-| Every mode at SS and FF, slew, cap, fanout | met | not run at 4 | |
-| Static IR, 0.7% partition and 1.7% top | met | not run | |
+| Routing, partition | no violations, no overflow | 0 and 0 | `fine4_route`, f081890 + |
+| Top, every mode, routing, IR 1.7% | met | not run | |
 | SLVT share, hold-buffer share, shift-phase spacing, scan and BIST gate simulation | met | no own script yet | |
 
 `f081890 +` is commit f081890 with the RTL working copies of 18:50, committed unchanged in
@@ -59,10 +60,13 @@ SRAM models have a typical view only, so they are estimates.
   both levels in CI.
 - Both levels placed on their designed floorplans, with the floorplan and scan rules of
   `flow/check_floorplan.tcl` met on the partition.
+- The partition routed to GDS at 54.07% with the sign-off groups timing and layout met
+  (`signoff run --only timing,layout`, run `signoff_panel4`).
 
 ### Open
 
-- The partition's clock tree and routing at `FINE_MULTS` = 4, its final views, and the top's clock
+- The partition's function, logic and deck groups on its routed database (gate simulation,
+  equivalence, crossings, DRC, LVS), its views from the routed database, and the top's clock
   tree, routing and GDS.
 - Whole `signoff run` of each level in every mode at SS and FF, and the own scripts (flat timing,
   shift-phase spacing, scan shift and BIST gate simulation, four-state reset, SLVT and hold-buffer
