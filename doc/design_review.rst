@@ -106,7 +106,7 @@ Whether each test or run has been made, and its result, is stated in the README 
      - serious
      - They stand side by side on the south edge as two facing pairs and a single, about 110 um
        by 84 um.
-     - first partition floorplan and its layout picture
+     - first partition floorplan and its layout picture (``runs/bse_panel_place.png``)
    * - R14
      - A 6 um north row has about 270 tracks for about 271 broadcast nets.
      - serious
@@ -118,7 +118,7 @@ Whether each test or run has been made, and its result, is stated in the README 
      - serious
      - The side is set from the scan-inserted placed area with room for growth, and utilization is
        measured on the final database.
-     - floorplan check on the final partition
+     - floorplan check on the final partition: 54.07% routed (run ``fine4_route``)
    * - R16
      - A one-hot phase ring on the rising edge of ``scan_clk`` has an edge on every phase and can
        hold two bits.

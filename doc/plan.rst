@@ -203,19 +203,21 @@ single. Each pair shares a channel of about 9 um for its pins, so the block is a
 north edge, and every other pin is on the edge that faces the spine, with ``clk`` at its middle.
 The partition routes on M1 to M6, with its power grid up to M6.
 
-The side ``P`` is derived from the content at 54% utilization:
+The side ``P`` is derived from the placed content at 54% utilization. The figures below come
+from the placement of the 4-multiply partition (run ``fine4_place``).
 
 ==========================================  ==============
 Item                                        Figure
 ==========================================  ==============
 SRAM area, 5 x 16.72 um x 84 um             7,022 um2
-Cell area after scan insertion (estimate)   4,800 um2
-Core area at 54%                            21,900 um2
-Side P                                      148 um
+Placed cells with scan flops and taps       4,001 um2
+Clock tree, hold buffers and repair, 10%    400 um2
+Core area at 54%                            21,154 um2
+Core side, 539 rows                         145.53 um
+Side P, with 2.16 um margins                149.85 um
 ==========================================  ==============
 
-The cell area is replaced by the scan-inserted placed area of the first full pass, with room for
-the growth of clock tree and repair, so that the final partition reads 54%.
+The routed partition reads 54.07% (run ``fine4_route``), so the 10% left for growth held.
 
 9.2 Top
 -------
@@ -226,15 +228,16 @@ register and its broadcast, and a 6 um row runs along the south edge. The strip 
 partitions holds the top's own logic: fine sequencer, sector tables, pick, ranking, history,
 AXI4-Lite slave, BIST and the clock hub.
 
-The outline follows from the partition side:
+The outline follows from the partition side, with the core 1.08 um inside the die:
 
 ==========================================  ==============
 Item                                        Figure
 ==========================================  ==============
-Height H = 2P + 12 + 12 + 6 um              326 um
-Width W = 1.2 H                             391 um
-Strip width W - 2P - 12 um                  83 um
-Top own area W x H - 4 P^2                  39,840 um2
+Core height, 6.21 + 2P + 12.15 + 12 um      330.21 um
+Die height                                  332.37 um
+Die width, 1.2 x height                     398.844 um
+Strip width                                 86.02 um
+Top own area, W x H - 4 P^2                 42,744 um2
 ==========================================  ==============
 
 The top's own-area utilization cannot reach 52% with a 1.2:1 outline and square partitions at 54%.
