@@ -42,3 +42,12 @@ estimates. The IR drop is at the workload power, against the partition's share o
 at 1.25 times that power (0.7%). The SRAM power is the macro's Liberty figure, not the
 specification's 4 mW per macro. Not run in this run: the function, logic and deck groups
 (gate simulation, equivalence, crossings, DRC, LVS).
+
+A second run, ``signoff run signoff/bse_panel.toml --only structure,crossings,gatesim,drc,lvs``,
+on the same database found nothing beyond rows of ``signoff/pending`` under which nothing failed,
+which have been removed. Gate simulation passed every bench run on the synthesized and the final
+netlist from random and all-ones starts. The tool notes that the DRC deck ran on 45 of the die's
+225 windows, that 18,201 markers lie in 15 rules that stock blocks break too and are not judged,
+that the SRAM is a black box taken as its LEF pins in DRC and LVS, and that ASAP7 has no LVS deck,
+so the metal was traced to the cells' pins and no device was extracted. Equivalence (``equiv``,
+``rtl``) was started after it and is recorded when it finishes.
