@@ -61,13 +61,13 @@ SRAM models have a typical view only, so they are estimates.
 - Both levels placed on their designed floorplans, with the floorplan and scan rules of
   `flow/check_floorplan.tcl` met on the partition.
 - The partition routed to GDS at 54.07% with the sign-off groups timing and layout met
-  (`signoff run --only timing,layout`, run `signoff_panel4`).
+  (`signoff run --only timing,layout`, run `signoff_panel4`), and gate simulation, structure,
+  crossings, DRC and LVS passing on the same database.
 
 ### Open
 
-- The partition's function, logic and deck groups on its routed database (gate simulation,
-  equivalence, crossings, DRC, LVS), its views from the routed database, and the top's clock
-  tree, routing and GDS.
+- The partition's equivalence checks and a whole `signoff run` of it, its views from the routed
+  database, and the top's clock tree, routing and GDS.
 - Whole `signoff run` of each level in every mode at SS and FF, and the own scripts (flat timing,
   shift-phase spacing, scan shift and BIST gate simulation, four-state reset, SLVT and hold-buffer
   shares, shift IR).
