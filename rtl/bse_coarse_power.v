@@ -59,7 +59,7 @@ module bse_coarse_power (
   reg [1:0] column_row;
   reg [1:0] dft_row;
   reg [1:0] power_row;
-  reg [3:0] first_chain;
+  reg [1:0] first_chain;
   reg [3:0] last_chain;
 
   always @(posedge clk) begin
@@ -81,7 +81,7 @@ module bse_coarse_power (
     column_row  <= pair_row;
     dft_row     <= column_row;
     power_row   <= dft_row;
-    first_chain <= {first_chain[2:0], beat_first};
+    first_chain <= {first_chain[0], beat_first};
     last_chain  <= {last_chain[2:0], beat_last};
   end
 
@@ -254,7 +254,7 @@ module bse_coarse_power (
   reg       take_pending;
   reg [3:0] stream_index;
 
-  wire [3:0] read_index = take_pending ? 4'd0 : stream_index;
+  wire [3:0] read_index  = take_pending ? 4'd0 : stream_index;
   wire       stream_step = take_pending || (stream_index != 4'd0);
 
   always @(posedge clk) begin
