@@ -49,5 +49,7 @@ which have been removed. Gate simulation passed every bench run on the synthesiz
 netlist from random and all-ones starts. The tool notes that the DRC deck ran on 45 of the die's
 225 windows, that 18,201 markers lie in 15 rules that stock blocks break too and are not judged,
 that the SRAM is a black box taken as its LEF pins in DRC and LVS, and that ASAP7 has no LVS deck,
-so the metal was traced to the cells' pins and no device was extracted. Equivalence (``equiv``,
-``rtl``) was started after it and is recorded when it finishes.
+so the metal was traced to the cells' pins and no device was extracted. A third run,
+``--only equiv,rtl,size``, passed too. Both comparisons hold ``scan_en`` and ``test_mode`` at 0
+and leave the scan outputs out, and in ``rtl`` 53 of 8,940 compare points (carry-save bits of the
+coarse powers) rest on 20,000 random cycles rather than a proof.
