@@ -1,0 +1,15 @@
+name,figure,value
+bse_panel,bench_cycles,2347
+bse_panel,bench_stall_cycles,4888
+bse_panel,cell_area_um2,4339.33
+bse_panel,core_area_um2,21179
+bse_panel,die_area_um2,22455
+bse_panel,excepted_endpoints,0
+bse_panel,exceptions,4
+bse_panel,hold_slack_ns,0.005401
+bse_panel,period_ns,0.9042
+bse_panel,power_mw,19.8904
+bse_panel,setup_slack_ns,0.013151
+bse_panel,synth_cells,25908
+bse_panel,timed_endpoints,24468
+bse_panel,wire_length_um,228788
