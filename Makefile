@@ -67,6 +67,7 @@ ci: cases-check bench bench-panel panel-place check-floorplan check-floorplan-ba
 # Whole sign-off
 # ----------------------------------------------------------------------------
 signoff-panel:
+	$(MAKE) -f flow.mk panel-final
 	$(SIGNOFF) run signoff/bse_panel.toml --out build/signoff/bse_panel
 
 signoff-top:

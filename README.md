@@ -19,7 +19,10 @@ The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are speci
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete at full
+The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` gave SIGNOFF PASS
+(28 checks passed) at commit 729b186 on the routed database of run `fine4_route`
+([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)). The top, and so the design, is not
+signed off. The RTL, the reference model and the testbench are complete at full
 size, both levels are placed on their designed floorplans, and the partition is routed to GDS with its
 sign-off timing and layout groups met in every mode at SS, TT and FF
 ([runs/signoff_panel4.rst](runs/signoff_panel4.rst)). No level has had a whole `signoff run`, and every open item is listed in
@@ -66,8 +69,8 @@ SRAM models have a typical view only, so they are estimates.
 
 ### Open
 
-- The partition's equivalence checks and a whole `signoff run` of it, its views from the routed
-  database, and the top's clock tree, routing and GDS.
+- The partition's views from its routed database, and the top's clock tree, routing, GDS and
+  whole sign-off run.
 - Whole `signoff run` of each level in every mode at SS and FF, and the own scripts (flat timing,
   shift-phase spacing, scan shift and BIST gate simulation, four-state reset, SLVT and hold-buffer
   shares, shift IR).
