@@ -184,7 +184,7 @@ panel-views-run:
 # The top takes the partition's views of PANEL_VIEW_STAGE, so a change of
 # the routed partition reruns the top from its floorplan.
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
-.PHONY: top-timing top-place-run top-cts-run top-grt-run top-route-run top-final-run
+.PHONY: top-timing top-place-run top-cts-run top-grt-run top-route-run top-final-run top-eco top-eco-run
 TOP_KEYS   := $(FLOW_BUILD)/bse_top/keys
 TOP_REPORT := $(FLOW_BUILD)/bse_top/reports
 TOP_SRAMS  := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -216,7 +216,8 @@ top-place: top-synth panel-views
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/place \
 	  $(TOP_RESULTS)/1_synth.v $(TOP_COMMON) flow/bse_top/floorplan.tcl flow/bse_top/pins.tcl \
 	  flow/bse_top/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_constraints.tcl \
-	  flow/bse_top/place_finish.tcl flow/connect_supply.tcl flow/check_supply.tcl \
+	  flow/bse_top/place_finish.tcl flow/bse_top/bus_place.tcl flow/connect_supply.tcl \
+	  flow/check_supply.tcl \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-place-run
 
 # Before the tree, clocks are ideal, and the partitions' views carry their
@@ -246,7 +247,6 @@ top-cts-run:
 top-grt: top-cts
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/grt \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_COMMON) flow/report_stage.tcl \
-	  flow/bse_top/global_route_allow.tcl \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-grt-run
 
 top-grt-run:
@@ -258,10 +258,36 @@ top-route: top-grt
 	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_COMMON) \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-route-run
 
+# The detailed router's own result is kept as 5_2_route_drt.odb; the ECO
+# writes 5_2_route.odb from it, and fill follows.
 top-route-run:
-	$(call orfs,bse_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
+	$(call orfs,bse_top,do-5_2_route,$(ROUTE_CORES),$(FLOW_DONT_USE))
+	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 
-top-final: top-route
+top-eco: top-route
+	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/eco \
+	  $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_COMMON) flow/bse_top/eco.tcl \
+	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-eco-run
+
+# One corner a session: slow (slew, capacitance, setup, hold), then fast
+# (hold), each routing its own changes (flow/bse_top/eco.tcl)
+TOP_LOGS := $(FLOW_BUILD)/bse_top/logs/asap7/bse_top/base
+define top_eco
+	cd $(FLOW_ROOT) && $(FLOW_ENV) OMP_NUM_THREADS=$(ROUTE_CORES) FLOW_LIB=$(FLOW_ROOT)/flow \
+	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(1).lib" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_CORNER=$(1) \
+	  ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=constraints/bse_top_flow.sdc \
+	  openroad -threads $(ROUTE_CORES) -exit -no_init flow/bse_top/eco.tcl \
+	  > $(TOP_LOGS)/5_2_eco_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/5_2_eco_$(1).log; exit 1; }
+	grep FLW-113 $(TOP_LOGS)/5_2_eco_$(1).log
+endef
+
+top-eco-run:
+	$(call top_eco,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb)
+	$(call top_eco,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb)
+	$(call orfs,bse_top,do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
+
+top-final: top-eco
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/final \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_COMMON) flow/report_stage.tcl \
 	  $(PANEL_RESULTS)/6_final.gds \

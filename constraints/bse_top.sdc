@@ -106,6 +106,19 @@ switch $sdc_mode {
         # core_clk budget into scan_clk, which is asynchronous to core_clk
         set_clock_groups -asynchronous -group [get_clocks {core_clk lite_clk s_axil_aclk}] \
             -group [get_clocks scan_clk]
+        # The flow times the slow and fast corners in one session, where
+        # OpenSTA takes a generated clock's source latency from the fast
+        # corner while its targets see the slow one: after the top's tree,
+        # hold read up to -364 ps on every path that starts or ends on
+        # lite_clk or s_axil_aclk, about 150 ps of it from that mix, and
+        # hold repair ran out of buffers (RSZ-0060). The flow leaves hold on
+        # these clocks to the sign-off modes, which load one corner at a time,
+        # and to the repair on the routed database (flow/bse_top/eco.tcl),
+        # which also loads one corner a session and sets flow_one_corner.
+        if {![info exists ::flow_one_corner] || !$::flow_one_corner} {
+            set_false_path -hold -from [get_clocks {lite_clk s_axil_aclk}]
+            set_false_path -hold -to   [get_clocks {lite_clk s_axil_aclk}]
+        }
     }
 }
 
@@ -207,6 +220,15 @@ if {$test_clocked} {
         # control ports of core_clk to get buffers and hold repair
         set_input_delay  {*}$outside -max 350 $scan_inputs
         set_input_delay  {*}$outside -min 0   $scan_inputs
+        # scan_en changes only while the clocks stand, between shift and
+        # capture, and test_mode is held in every mode; the shift and capture
+        # modes time both against scan_clk with the 2000 ps budget, and the
+        # others hold them by case analysis. At the core period scan_en read
+        # -341 ps to the ingest registers on the north edge, 330 um from its
+        # pin, and test_mode -232 ps to the lite_clk gate at the root of the
+        # tree, requirements that no mode has. Their hold stays timed, so
+        # that the chains get hold repair.
+        set_false_path -setup -from [get_ports {scan_en test_mode}]
         set_output_delay {*}$outside -max 350 $scan_outputs
         set_output_delay {*}$outside -min 0   $scan_outputs
     } else {

@@ -46,7 +46,66 @@ foreach name {u_lite_clk_gate/u_icg u_core/u_fine/u_combiner/u_ring_gate/u_icg
     }
     $inst swapMaster $gate_master
 }
+# ----------------------------------------------------------------------------
+# Partition clock drivers
+# ----------------------------------------------------------------------------
+# Each partition clock net has a single sink, which the tree builder skips
+# (CTS-0041), so the AO22 alone drove 81 um of wire into the partition's
+# clock pin: 335 ps of slew there on global-route parasitics
+# (runs/top_route.rst). A chain of tree buffers at the hub drives each of
+# them. The chain also sets the partitions' place in the tree, which the
+# tree builder does not balance: with one buffer the pins came at 250 ps
+# at SS and the partitions' registers (285 ps inside) about 120 ps ahead of
+# the top's median register (614 ps); PANEL_CLOCK_STAGES buffers of about
+# 27 ps each bring them level with it (runs/top_route.rst).
+set clock_buffer [[ord::get_db] findMaster $::env(PANEL_CLOCK_BUFFER)]
+if {$clock_buffer eq "NULL"} {
+    utl::error FLW 1110 "clock buffer $::env(PANEL_CLOCK_BUFFER) not found"
+}
+foreach domain {1 2 3 4} {
+    set mux [$block findInst u_clk_mux$domain/u_mux]
+    set net [[$mux findITerm Y] getNet]
+    set sinks [list]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] != 1} {
+        utl::error FLW 1111 "domain $domain clock drives [llength $sinks] pins, expected the partition's only"
+    }
+    set loc [$mux getLocation]
+    set feed $net
+    for {set stage 1} {$stage <= $::env(PANEL_CLOCK_STAGES)} {incr stage} {
+        set buffer [odb::dbInst_create $block $clock_buffer hub_panel_clkbuf${domain}_$stage]
+        set out [odb::dbNet_create $block hub_panel_clk${domain}_$stage]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation [lindex $loc 0] [expr {[lindex $loc 1] + round($stage * 0.54 * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set feed $out
+    }
+    set sink [lindex $sinks 0]
+    $sink disconnect
+    $sink connect $feed
+}
+global_connect
 detailed_placement
+
+# The tree builder clones a clock gate whose sinks spread wide, unless the
+# gate is fixed; post_cts.tcl removed every clone again, and with the
+# downlink and ingest registers spread along their pins the cloning crashed
+# the tree builder (signal 11 in TritonCTS::findLongEdges). The hub's
+# multiplexers and every clock gate are fixed where they stand.
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match u_clk_mux*/u_mux [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+utl::info FLW 1116 "$fixed clock gates and multiplexers fixed for the tree builder"
 utl::info FLW 981 "clock hub placed at ([format %.1f $hub_x], [format %.1f $hub_y])"
 
 # ----------------------------------------------------------------------------

@@ -78,6 +78,13 @@ export MAX_ROUTING_LAYER     = M7
 export IO_PLACER_H           = M6
 export IO_PLACER_V           = M7
 
+# The ingest data register row spans 2 x 64 um over the spine on the north
+# edge; the ingest control takes 30 um at the north end of the strip
+# (floorplan.tcl).
+export INGEST_ROW_HALF       = 64
+export INGEST_CONTROL_HEIGHT = 30
+export INGEST_BUFFER         = BUFx6f_ASAP7_75t_L
+
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
@@ -106,6 +113,7 @@ export PLACE_DENSITY                 = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BLOCK_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_LIB)/check_constraints.tcl
+export PRE_RESIZE_TCL                = $(BLOCK_FLOW)/bus_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(BLOCK_FLOW)/place_finish.tcl
 export SKIP_REPORT_METRICS           = 1
 
@@ -123,6 +131,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_i
 export PRE_CTS_TCL            = $(BLOCK_FLOW)/clock_hub.tcl
 export POST_CTS_TCL           = $(BLOCK_FLOW)/post_cts.tcl
 export SRAM_CLOCK_LEVELS      = 3
+export PANEL_CLOCK_BUFFER     = BUFx24_ASAP7_75t_L
+export PANEL_CLOCK_STAGES     = 6
 
 # Levels each clock gate moves up the built tree (runs/top_cts.rst): the
 # lite_clk gate to the root of domain 0, the combiner ring and result
@@ -134,31 +144,24 @@ export CLOCK_GATE_LEVELS      = u_lite_clk_gate/u_icg 7 \
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# Overflow over the north partitions fell from 19,357 to 5,634 in fifteen
-# rounds and then slowed (runs/top_route.rst). The first full pass routes
-# on after ten rounds and leaves what is left to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
-
-# Repair on global-route parasitics took five minutes for each thousand nets
-# once it reached the nets over the partitions, so this pass goes to the
-# detailed router without it and leaves the misses to an ECO on the routed
-# database.
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_FLOW)/global_route_allow.tcl
+# The stock global router (FastRoute) read every gcell over a partition as
+# closed on some vertical layer and ended with 15,000 overflows there, with
+# M2 to M5 closed over the partitions or not, while CUGR on the same
+# placement leaves M7 over the partitions without overflow and about 1,600
+# tracks over in the north row (runs/top_route.rst). CUGR routes the top;
+# what overflow is left goes to the detailed router, and repair runs on
+# its parasitics.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 
 # ASAP7 has no antenna rules, and the repair's own rerouting dropped the
-# global routes of this congested design (EST-0005 after it).
+# global routes of the first, congested pass (EST-0005 after it).
 export SKIP_ANTENNA_REPAIR     = 1
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The first pass stops the detailed router after its rounds 0 and 1 (the
-# first took 42 minutes and left 15,495 violations), so that the later
-# stages and the sign-off run read a routed database however dirty
-# (runs/top_route.rst).
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router's own limit of rounds stands; the first pass had stopped it
+# after two rounds on a congested global route (runs/top_route.rst).
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -120,3 +120,33 @@ if {$combiner_cells == 0} {
     utl::error FLW 972 "no combiner input stage found"
 }
 utl::info FLW 973 "partitions placed, $bus_flops bus registers and $combiner_cells combiner cells in regions"
+
+# ----------------------------------------------------------------------------
+# Ingest control
+# ----------------------------------------------------------------------------
+# The ingest control sits at the north end of the strip, next to the s_axis
+# control pins (pins.tcl): placed freely it went to the middle of the strip,
+# 220 um from s_axis_tlast, which missed setup by 94 ps at the tree stage
+# (runs/top_cts.rst). The ingest data register stays out of the region: it
+# takes s_axis_tdata from the pins at the centre of the north edge
+# (bus_place.tcl). As a region of its own, 2 x 64 um of the north row, it
+# stopped the global placer (GPL-0305).
+set core_top [expr {[$core yMax] / double($dbu)}]
+set strip_x  [expr {$east_x + $side}]
+# The region stops 3 um below the core's edge, since the legalizer keeps
+# every other cell out of it, and the result port buffers stand at that edge.
+set ctrl_group [placement_region $block $dbu ingest_control [list \
+    $strip_x [expr {$core_top - 3.0 - $::env(INGEST_CONTROL_HEIGHT)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {$core_top - 3.0}]]]
+set ctrl_cells 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_core/u_ingest/* $name]} continue
+    if {[string match u_core/u_ingest/ing_data* $name] && [[$inst getMaster] isSequential]} continue
+    $ctrl_group addInst $inst
+    incr ctrl_cells
+}
+if {$ctrl_cells == 0} {
+    utl::error FLW 1120 "no ingest control cells found"
+}
+utl::info FLW 1121 "ingest: $ctrl_cells control cells in the strip"

@@ -13,15 +13,70 @@ place_pin -pin_name core_clk -layer M7 -location [list [expr {$spine_x - 1.0}] 0
 place_pin -pin_name scan_clk -layer M7 -location [list [expr {$spine_x + 1.0}] 0] \
     -pin_size {0.064 0.32} -force_to_die_boundary
 
-# Ingest and the downlink input north, the rest south
-set north_pins {}
+# ----------------------------------------------------------------------------
+# Downlink bus, one straight vertical track a bit
+# ----------------------------------------------------------------------------
+# Bits 0 to 255 and the valid cross the west column, bits 256 to 511 the
+# east column, each bit at the same x on the north and south edges, so that
+# it runs straight down on M7 over both partitions of its column to its two
+# stages in the channel (bus_place.tcl places them at that x). Left to the
+# pin placer, the 1,026 pins gathered over the middle 200 um and the bus
+# converged on a few columns of gcells: 8,715 vertical overflows at global
+# routing (runs/top_route.rst).
+set west_x [expr {[$core xMin] / double($dbu)}]
+set east_x [expr {$west_x + $::env(PANEL_SIDE) + $::env(TOP_SPINE)}]
+set die_y  [expr {[[$block getDieArea] yMax] / double($dbu)}]
+proc bus_pin_x {bit} {
+    upvar west_x west_x east_x east_x
+    set pitch [expr {$::env(PANEL_SIDE) / 257.0}]
+    if {$bit eq "valid"} {
+        return [expr {$west_x + 0.5 * $pitch}]
+    }
+    if {$bit >= 256} {
+        return [expr {$east_x + ($bit - 256 + 1.5) * $pitch}]
+    }
+    return [expr {$west_x + ($bit + 1.5) * $pitch}]
+}
+set bus_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^dl_(in|out)_data\[(\d+)\]$} $name -> dir bit]} {
+    } elseif {[regexp {^dl_(in|out)_valid$} $name -> dir]} {
+        set bit valid
+    } else {
+        continue
+    }
+    set y [expr {$dir eq "in" ? $die_y : 0}]
+    place_pin -pin_name $name -layer M7 -location [list [bus_pin_x $bit] $y] \
+        -pin_size {0.064 0.32} -force_to_die_boundary
+    incr bus_pins
+}
+if {$bus_pins != 1026} {
+    utl::error FLW 1122 "placed $bus_pins downlink pins, expected 1026"
+}
+
+# ----------------------------------------------------------------------------
+# The other pins by side
+# ----------------------------------------------------------------------------
+# The stream data sits north at the centre, over the spine, where its
+# ingest register row is (floorplan.tcl); its control pins sit at the east
+# end of the east column, next to the ingest control at the north end of the
+# strip. The results leave
+# north over the strip, where the output buffer sits, because m_axis_tready
+# arrives 450 ps into the cycle and enables the beat register. The rest go
+# south.
+set data_pins {}
+set control_pins {}
 set result_pins {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || $name in {core_clk scan_clk}} continue
-    if {[regexp {^(s_axis_|dl_in_)} $name]} {
-        lappend north_pins $name
+    if {[regexp {^dl_} $name]} continue
+    if {[regexp {^s_axis_tdata} $name]} {
+        lappend data_pins $name
+    } elseif {[regexp {^s_axis_} $name]} {
+        lappend control_pins $name
     } elseif {[regexp {^m_axis_} $name]} {
         lappend result_pins $name
     } else {
@@ -29,12 +84,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# The results leave north over the strip, where the output buffer sits,
-# because m_axis_tready arrives 450 ps into the cycle and enables the beat
-# register
-set strip_x [expr {$spine_x + $::env(TOP_SPINE) / 2.0 + $::env(PANEL_SIDE)}]
-set die_x   [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set half      $::env(INGEST_ROW_HALF)
+set strip_x   [expr {$spine_x + $::env(TOP_SPINE) / 2.0 + $::env(PANEL_SIDE)}]
+set die_x     [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set strip_end [expr {$die_x - 2.0}]
+set_io_pin_constraint -pin_names $data_pins \
+    -region [format "top:%.3f-%.3f" [expr {$spine_x - $half}] [expr {$spine_x + $half}]]
+set_io_pin_constraint -pin_names $control_pins \
+    -region [format "top:%.3f-%.3f" [expr {$strip_x - 12.0}] [expr {$strip_x - 1.0}]]
 set_io_pin_constraint -pin_names $result_pins -region [format "top:%.3f-%.3f" $strip_x $strip_end]
-set_io_pin_constraint -pin_names $north_pins -region top:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*

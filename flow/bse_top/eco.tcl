@@ -1,0 +1,130 @@
+# ============================================================================
+# eco.tcl : bse_top timing repair on the routed database, one corner
+# ============================================================================
+# openroad -exit -no_init flow/bse_top/eco.tcl, with ECO_IN (the routed
+# database), ECO_OUT, ECO_CORNER (slow or fast), ECO_SDC (the flow
+# constraints), MACRO_LIBS, PLATFORM_DIR, PROJECT_ROOT, FLOW_LIB and the
+# routing layers set (flow.mk, top-eco).
+#
+# One corner is loaded a session, as sign-off does: with both loaded,
+# OpenSTA takes a generated clock's source latency from the fast corner
+# against the slow one's targets, and the AXI4-Lite crossings read 150 ps
+# worse in hold than they are (constraints/bse_top.sdc). The slow session
+# repairs slew, capacitance, setup and hold, the fast session hold.
+# The routed wires are extracted, and only new and resized cells may move.
+# Every net whose pins were added, resized or moved loses its wires, global
+# routing routes those nets again and the detailed router finishes them,
+# leaving the other wires as they are. When nothing needs repair the
+# database is written unchanged.
+foreach name {ECO_IN ECO_OUT ECO_CORNER ECO_SDC MACRO_LIBS PLATFORM_DIR PROJECT_ROOT
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![info exists ::env($name)]} {
+        error "eco.tcl: $name is not set"
+    }
+}
+if {$::env(ECO_CORNER) ni {slow fast}} {
+    error "eco.tcl: ECO_CORNER is $::env(ECO_CORNER), not slow or fast"
+}
+
+set ::env(FLOW_CORNER) $::env(ECO_CORNER)
+source $::env(PROJECT_ROOT)/flow/read_corner.tcl
+read_db $::env(ECO_IN)
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+set ::clock_tree_built 1
+set ::flow_one_corner 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+proc extract {} {
+    set spef [file rootname $::env(ECO_OUT)].spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc slack_line {label} {
+    utl::info FLW 1130 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
+        $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
+        [llength [[ord::get_db_block] getInsts]]]
+}
+
+extract
+slack_line "routed, $::env(ECO_CORNER)"
+set block [ord::get_db_block]
+if {($::env(ECO_CORNER) eq "fast" || [sta::worst_slack_cmd max] >= 0) && [sta::worst_slack_cmd min] >= 0 &&
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    utl::info FLW 1131 "nothing to repair, database written unchanged"
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each cell's master and place before the repair, to find what it changed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+if {$::env(ECO_CORNER) eq "slow"} {
+    repair_design
+    repair_timing -setup -setup_margin 0
+}
+repair_timing -hold -hold_margin 5
+
+# Cells that were there before stay where they are, unless resized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed lose their wires
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 1132 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
+global_route -end_incremental
+global_connect
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1
+global_connect
+
+extract
+slack_line "after repair, $::env(ECO_CORNER)"
+write_db $::env(ECO_OUT)
