@@ -260,6 +260,15 @@ column, before it leaves on the south edge. The combiner's four-panel adders sit
 crossing, where the partial buses meet. Over a north partition M7 carries the power straps (about
 15% of its tracks), the bus (256) and the ingest broadcast (about 270) out of about 2,260 tracks.
 
+Each crossing is a straight track. The downlink pins stand bit by bit over their column, 0.583 um
+apart and at the same x on both edges, and each bit's port buffers, both stages and the inverters
+behind the scan flops stand at that x. The ingest register stands under its ``s_axis_tdata`` pin
+in the north row over the spine, and each net into the partitions' ingest pins has one driver for
+each column, right above that column's pins, which both partitions of a column have at the same
+x. The ingest control stands at the north end of the strip, beside the ``s_axis`` control pins.
+Left to the placer, the bus gathered on 13 um of the channel and the first global route
+overflowed 8,715 gcells over the partitions (``runs/top_route.rst``).
+
 10 Clock structure
 ==================
 
@@ -273,9 +282,10 @@ only their own pulse in shift. The four partition clock pins are equidistant fro
 ``lite_clk`` divider is a clock gate on the domain-0 branch, enabled every second cycle, so both
 domains come from one tree and their crossing is synchronous.
 
-The partition clock pins are fed straight from their multiplexers, and the top's own tree is built
-without latency balancing. The partitions' registers then sit about 90 ps after the top's at SS,
-because their own insertion (285 ps) exceeds the lead of their pins (about 195 ps). The three
+Each partition clock pin is driven from its multiplexer through a chain of six BUFx24 at the hub,
+since the tree builder skips a net with one sink, and the top's own tree is built without latency
+balancing. The chain brings the pins to about 400 ps at SS, so that the partitions' registers
+(285 ps inside) sit about 75 ps after the top's median register (614 ps). The three
 clock gates of domain 0 (``lite_clk``, the combiner ring and the result buffer) are moved up the
 built tree until their registers end level with the ungated ones, and the top's SRAMs are clocked
 from three levels above their nearest leaf, about 50 ps ahead of the registers. The measured

@@ -95,3 +95,93 @@ with the session's other processes. The flow now stops after rounds 0 and 1
 however dirty. That run repeated round 0 exactly (15,495 violations) and was in round 1 (14,163
 at 20%) when this record was written. Its GDS, the ECO and the whole sign-off run of the top
 are the next work.
+
+Second pass: straight crossings
+===============================
+
+Flow commit 6b9d48a and its successors, same RTL (0f61065) and partition views.
+
+Cause of the vertical overflow
+------------------------------
+
+The congestion report of the first pass was read gcell by gcell, 20 um squares at a time. The
+vertical overflow did not follow the M7 straps: it lay in two bands, over the panels' logic near
+the spine, and the nets in it were the downlink bus and its repair buffers. The pin placer had
+put the 1,026 downlink pins, and the 256 ``s_axis_tdata`` pins, over the middle 200 um of the die
+(x 81 um to 282 um), and the placer had gathered the 1,026 bus registers on 13 um of the channel
+(x 72 um to 85 um and 224 um to 242 um), so that about 500 nets converged on a few gcell columns
+over each partition. The ingest broadcast added the same pattern: the placement buffers of each
+ingest bit stood wherever the placer had left them, one of them in the channel driving pins at
+both ends of a column.
+
+Fixes (``flow/bse_top/pins.tcl``, ``flow/bse_top/bus_place.tcl``, ``flow/bse_top/floorplan.tcl``)
+---------------------------------------------------------------------------------------------------
+
+* Downlink pins bit by bit: bits 0 to 255 and the valid over the west column, 256 to 511 over the
+  east column, 0.583 um apart, each bit at the same x on the north and south edges.
+* Before repair in placement, each bit's input buffer, both registers, the inverters behind the
+  scan flops' QN, its placement buffers and its output buffer are put at the x of its pins (the
+  legalizer then moves them at most 1.7 um, mean 0.66 um).
+* The ingest data register stands under its ``s_axis_tdata`` pin in the north row; the pins take
+  2 x 64 um over the spine.
+* The placer's buffers on the ingest broadcast (770) are removed, and each of the 270 nets into
+  the partitions' ingest pins gets one BUFx6f for each column, placed above that column's pins,
+  which the two partitions of a column have at the same x (536 drivers, mean 0.82 um from the
+  pin's x).
+* The ingest control takes a region at the north end of the strip, next to the ``s_axis``
+  control pins (it had stood in the middle of the strip, 220 um from ``s_axis_tlast``).
+* The scan chains are cut and stitched again from the new locations.
+
+A first try left the ingest register's inverters in the ingest control region (they belong to
+its module), so that all 256 broadcast nets ran east to x 315 um and back through the north row;
+CUGR read 14,404 tracks of overflow there, on M4 and M6. Cells behind a moved register now leave
+their module's region. With that, CUGR on the placed database read 153 tracks of overflow
+(M4 305, M5 125, M6 42, M7 none).
+
+Global router
+-------------
+
+FastRoute, the stock global router, kept reporting vertical overflow over every partition on
+this placement (14,911 after five rounds, in gcells it reads as of zero capacity), whether M2 to M5
+were closed over the partitions by region adjustments or not, while on the same database the
+gcell grid showed M7 with 9 tracks a gcell there and the crossing nets took about 3 of them. Its
+rounds took about a minute each. CUGR (``global_route -use_cugr``) routes the same design in
+9 seconds and leaves no overflow on M7; the flow now uses it. Repair on CUGR's routes stopped at
+once (RSZ-0074, a route that reaches one of a net's two pins), so repair waits for the routed
+database (``top-eco``).
+
+Clock tree
+----------
+
+* The tree builder crashed (signal 11 in ``TritonCTS::findLongEdges``) while cloning a clock gate
+  whose sinks now spread wider. The hub's multiplexers and every clock gate are fixed before the
+  tree is built, so none is cloned (the flow had removed every clone afterwards anyway).
+* The partition clock nets have one sink each, which the tree builder skips: a chain of six
+  BUFx24 at the hub now drives each partition clock pin. With one buffer the pins came at 250 ps
+  at SS; with six they come at 392 ps to 414 ps, so that the partitions' registers (285 ps
+  inside) sit about 75 ps after the top's median register (614 ps; p10 569 ps, p90 662 ps).
+* Tree-builder settings were tried in scratch sessions on the same placement (smaller clusters,
+  buffer distance 40 um, no obstruction awareness, no sink clustering): each left 1,230 to 1,670
+  hold misses at the flow's constraints, so none was taken. The top's tree is an H-tree over a die
+  whose middle is the partitions: its level-5 buffers are legalized into the spine and channel and
+  drive leaves up to 180 um away, which puts neighbouring registers 100 ps to 190 ps apart.
+  Repair then inserted 6,686 hold buffers, mostly on scan links (``u_core/u_fine``, the bus).
+* In a session with both corners loaded, OpenSTA took ``lite_clk``'s and ``s_axil_aclk``'s source
+  latency from the fast corner against the slow one's targets, and hold on every path that starts or
+  ends on them read -364 ps; repair ran out of buffers (RSZ-0060 at 9,060). The flow's constraints
+  now leave hold on those clocks to one-corner sessions (the ECO), and take setup from the static
+  ``scan_en`` and ``test_mode`` ports off (the shift and capture modes time them against
+  ``scan_clk``).
+
+Figures, func mode, one corner a session:
+
+==========================  ==============  ==============  ==============  ==============
+Stage                       SS setup        SS hold         FF setup        FF hold
+==========================  ==============  ==============  ==============  ==============
+Clock tree (placement RC)   -86.6 ps        -130.9 ps       +171.9 ps       -128.4 ps
+Global route (CUGR RC)      -146.1 ps       -132.7 ps       +69.9 ps        -133.5 ps
+==========================  ==============  ==============  ==============  ==============
+
+The hold misses are the AXI4-Lite crossings that the flow leaves to the ECO; the setup misses
+start at ``s_axis_tlast``, whose input hold repair put five buffers in front of the ingest count.
+CUGR left 2,947 tracks of overflow after the clock tree's 6,686 hold buffers.

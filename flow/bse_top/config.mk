@@ -148,10 +148,12 @@ export CLOCK_GATE_LEVELS      = u_lite_clk_gate/u_icg 7 \
 # closed on some vertical layer and ended with 15,000 overflows there, with
 # M2 to M5 closed over the partitions or not, while CUGR on the same
 # placement leaves M7 over the partitions without overflow and about 1,600
-# tracks over in the north row (runs/top_route.rst). CUGR routes the top;
-# what overflow is left goes to the detailed router, and repair runs on
-# its parasitics.
-export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+# tracks over in the north row (runs/top_route.rst). CUGR routes the top,
+# and what overflow is left goes to the detailed router. Repair on its
+# routes stopped at once (RSZ-0074, a route that reaches one of two pins),
+# so repair waits for the routed database (top-eco, flow/bse_top/eco.tcl).
+export GLOBAL_ROUTE_ARGS       = -use_cugr -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ASAP7 has no antenna rules, and the repair's own rerouting dropped the
 # global routes of the first, congested pass (EST-0005 after it).

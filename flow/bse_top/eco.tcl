@@ -98,11 +98,19 @@ foreach inst $locked {
 
 # Nets whose pins changed lose their wires
 set changed 0
+set kinds [dict create new 0 resized 0 moved 0]
 set nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {![dict exists $before $name]} {
+        dict incr kinds new
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        dict incr kinds resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        dict incr kinds moved
+    } else {
+        continue
+    }
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -117,12 +125,12 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 1132 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
+utl::info FLW 1132 "$changed cells changed ([dict get $kinds new] new, [dict get $kinds resized] resized,\
+    [dict get $kinds moved] moved); [dict size $nets] nets to route again"
 global_route -end_incremental
 global_connect
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1
+detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1
 global_connect
 
 extract
