@@ -264,9 +264,13 @@ top-route-run:
 	$(call orfs,bse_top,do-5_2_route,$(ROUTE_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 
+# TOP_ECO = 0 passes the router's database on unrepaired (a first pass that
+# must reach sign-off within a session); its value is part of the stage key.
+TOP_ECO ?= 1
 top-eco: top-route
+	mkdir -p $(TOP_KEYS) && echo "TOP_ECO=$(TOP_ECO)" > $(TOP_KEYS)/eco_setting
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/eco \
-	  $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_COMMON) flow/bse_top/eco.tcl \
+	  $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_COMMON) flow/bse_top/eco.tcl $(TOP_KEYS)/eco_setting \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-eco-run
 
 # One corner a session: slow (slew, capacitance, setup, hold), then fast
@@ -283,8 +287,12 @@ define top_eco
 endef
 
 top-eco-run:
+ifeq ($(TOP_ECO),0)
+	cp -p $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
+else
 	$(call top_eco,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb)
 	$(call top_eco,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb)
+endif
 	$(call orfs,bse_top,do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
 
 top-final: top-eco

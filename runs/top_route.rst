@@ -185,3 +185,15 @@ Global route (CUGR RC)      -146.1 ps       -132.7 ps       +69.9 ps        -133
 The hold misses are the AXI4-Lite crossings that the flow leaves to the ECO; the setup misses
 start at ``s_axis_tlast``, whose input hold repair put five buffers in front of the ingest count.
 CUGR left 2,947 tracks of overflow after the clock tree's 6,686 hold buffers.
+
+Detailed routing, second pass
+-----------------------------
+
+From the CUGR global route, on 8 threads, with the router's own limit of rounds (flow 1bfaf1f).
+Round 0 took 51 minutes (peak 23.5 GB) and left 11,536 violations; round 1 brought them to 1,026,
+round 2 to 686, round 3 to 212, and from round 4 (177) the count fell slowly. Round 34 left 113:
+86 metal-spacing and 12 rect-only violations on M7, 10 end-of-line keep-outs on M5 and 5 shorts
+on M5 and M6. That run was still in its round 35 when this record was written, so the second
+pass has no routed database yet; its fill, GDS, the ECO (``top-eco``) and the whole sign-off run
+follow from it. The first pass's router had left 15,495 violations after round 0 and 7,534 at 60%
+of round 1.

@@ -23,11 +23,12 @@ The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are speci
 
 The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` gave SIGNOFF PASS
 (28 checks passed, 6 not applicable) at commit 0f61065, on the routed database of run
-`fine4_route` and the RTL as frozen below. The top, and so the design, is not signed off. It has
-been placed, given its clock tree and globally routed on the routed partition's views (runs
-[top_cts](runs/top_cts.rst) and [top_route](runs/top_route.rst)), with 8,715 tracks of overflow
-left over the partitions and -537.7 ps of setup at SS on global-route parasitics. Its detailed
-routing, GDS, the ECO that repairs its timing and its whole sign-off run are the open work. Every
+`fine4_route` and the RTL as frozen below. The top, and so the design, is not signed off. Its
+second pass (flow commit 1bfaf1f, run record [top_route](runs/top_route.rst)) puts every crossing
+of a partition on a straight track and routes globally with CUGR: M7 over the partitions is left
+without overflow, and the detailed router went from 11,536 violations after its first round to
+113 after round 34, where it was still running at the end of this session. Its fill, GDS, the
+timing ECO on the routed database (`top-eco`) and the whole sign-off run are the open work. Every
 open item is listed in [signoff/pending](signoff/pending) with its figure.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
@@ -67,7 +68,10 @@ Each figure names its run and commit.
 | Top own-area utilization | 52% | 21.6% after the clock tree (no floorplan can reach it) | `check-top_own_utilization` on `4_cts.odb`, fcfeed8 |
 | Top SLVT share | 25% of cells | 0.51% after the clock tree | `check-slvt_share` on `4_cts.odb`, fcfeed8 |
 | Outline and channels | 1.2:1, channels 12 um at most | 1.2000, channel 11.91 um, spine 11.988 um | `check-top_own_utilization` on `4_cts.odb`, fcfeed8 |
-| Top, func, global route (no repair) | setup 0 at SS, hold 0 | -537.7 ps SS setup, -46.9 ps FF hold, overflow 8,715 | `top_route`, 86cd3f6 |
+| Top, func, global route (no repair) | setup 0 at SS, hold 0 | -537.7 ps SS setup, -46.9 ps FF hold, overflow 8,715 | `top_route` first pass, 86cd3f6 |
+| Top, func, clock tree stage, second pass | setup 0 at SS, hold 0 | -86.6 ps SS setup, -130.9 ps SS and -128.4 ps FF hold (AXI4-Lite crossings, left to the ECO) | `top_route` second pass, 1bfaf1f |
+| Top, func, CUGR global route, second pass | setup 0 at SS, hold 0 | -146.1 ps SS setup, -133.5 ps FF hold, 2,947 tracks over, none on M7 | `top_route` second pass, 1bfaf1f |
+| Top detailed routing, second pass | 0 violations | 113 after round 34, still running | `top_route` second pass, 1bfaf1f |
 | Top routing, every mode at SS and FF, IR 1.7%, DRC, LVS | met | not run | |
 | Flat timing, shift-phase spacing, scan shift and BIST gate simulation on the final netlists | met | not run on the final top | |
 
@@ -97,11 +101,14 @@ safe side.
 
 ### Open
 
-- The top's routing: global routing leaves 8,715 tracks of overflow over the partitions, where
-  the downlink bus and its repair buffers run north to south, and the first round of detailed
-  routing left 15,495 violations (second round: 7,534 at 60%). Then its timing ECO on the routed
-  database (the ingest broadcast and the partition clock nets need buffering), GDS and its whole
-  sign-off run in every mode.
+- The top's detailed routing: 113 violations after round 34 of the second pass (86 spacing and
+  12 rect-only on M7, the rest on M5 and M6), still running at the end of the session. Then fill,
+  GDS, the timing ECO on the routed database one corner a session (func at CUGR parasitics: SS
+  setup -146.1 ps from `s_axis_tlast`, hold -132.7 ps SS and -133.5 ps FF on the AXI4-Lite
+  crossings, which the flow leaves to the ECO) and the whole sign-off run in every mode.
+- The top's clock tree is an H-tree whose branch buffers land in the spine and channel, up to
+  180 um from their leaves; repair put 6,686 hold buffers on it, mostly on scan links, which may
+  exceed the 8% hold-buffer share at the top (not yet measured on a final database).
 - The own checks on the final top: they need its final database, netlist and SPEF, and each fails
   while they are missing. On the placed top the BIST gate simulation passed and the scan shift
   simulation found the top's chains on the partitions' ports, which the flow now fixes
