@@ -193,7 +193,28 @@ From the CUGR global route, on 8 threads, with the router's own limit of rounds 
 Round 0 took 51 minutes (peak 23.5 GB) and left 11,536 violations; round 1 brought them to 1,026,
 round 2 to 686, round 3 to 212, and from round 4 (177) the count fell slowly. Round 34 left 113:
 86 metal-spacing and 12 rect-only violations on M7, 10 end-of-line keep-outs on M5 and 5 shorts
-on M5 and M6. That run was still in its round 35 when this record was written, so the second
-pass has no routed database yet; its fill, GDS, the ECO (``top-eco``) and the whole sign-off run
-follow from it. The first pass's router had left 15,495 violations after round 0 and 7,534 at 60%
+on M5 and M6. The run was stopped by the end of its session in round 36 (113 violations since round 33), so the
+second pass has no routed database. The first pass's router had left 15,495 violations after round 0 and 7,534 at 60%
 of round 1.
+
+The router's report after round 35 (``5_route_drc.rpt-35.rpt``) places 98 of the 113 at the die
+edges: every M7 metal-spacing violation lies between a downlink pin (north at y = 332.1 um, south at
+y = 0) and a pin of the pin placer on a neighbouring track (``s_axis_tdata`` north; ``scan_in``,
+``scan_out``, ``scan_en`` and ``s_axil_wdata`` south), 16 nm apart, and the 12 rect-only markers
+are the joins to four downlink pins. ``pins.tcl`` had drawn the downlink pins 64 nm wide (twice
+the M7 width) at an x off the M7 track grid (a pitch of 64 nm from 16 nm); the pin placer, which
+keeps its own pins on the tracks, treated the neighbouring tracks as free. No routing round can
+move a pin, so those markers stayed from round to round. The other 15 are at the partitions'
+north and south edges in the channel: 10 end-of-line keep-outs on M5 and 5 shorts on M5 and M6,
+on five ``ingest_*`` broadcast nets where they meet a partition pin.
+
+Third pass: pins on the track grid
+----------------------------------
+
+``pins.tcl`` now puts each downlink pin on the nearest M7 track at the layer's width (32 nm), so
+the pin placer's pins keep at least one track away. The router stops after twenty rounds
+(``DETAILED_ROUTE_END_ITERATION``; the second pass had fallen to 121 by round 15 and did not fall
+further in twenty more), and the ECO stage takes every signal net that the router's last report
+names, removes its wires and routes it again together with the nets its repairs changed
+(``flow/bse_top/eco.tcl``, ``ECO_DRC``). The placement, tree and global route are rerun from the
+changed pins.

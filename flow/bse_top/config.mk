@@ -162,8 +162,11 @@ export SKIP_ANTENNA_REPAIR     = 1
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router's own limit of rounds stands; the first pass had stopped it
-# after two rounds on a congested global route (runs/top_route.rst).
+# Twenty rounds. In the second pass the count fell to 121 by round 15 and
+# then moved between 113 and 183 for twenty rounds more, six minutes a
+# round, on the same pin and partition-edge markers (runs/top_route.rst);
+# what is left after twenty rounds is rerouted net by net in the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # GDS

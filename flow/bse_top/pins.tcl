@@ -37,6 +37,20 @@ proc bus_pin_x {bit} {
     }
     return [expr {$west_x + ($bit + 1.5) * $pitch}]
 }
+# Each pin sits on an M7 track at the layer's width, so that the pin
+# placer's pins on the neighbouring tracks keep the spacing rule: at twice
+# the width and off the track, 98 of the 113 violations left after 35 rounds
+# of detailed routing were spacing between a downlink pin and its
+# neighbours at the die edge (runs/top_route.rst).
+set m7       [[ord::get_db_tech] findLayer M7]
+set m7_grid  [lindex [[$block findTrackGrid $m7] getGridPatternX 0] 0]
+set m7_step  [lindex [[$block findTrackGrid $m7] getGridPatternX 0] 2]
+set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+proc on_m7_track {x} {
+    upvar dbu dbu m7_grid m7_grid m7_step m7_step
+    set n [expr {round(($x * $dbu - $m7_grid) / double($m7_step))}]
+    return [expr {($m7_grid + $n * $m7_step) / double($dbu)}]
+}
 set bus_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -47,8 +61,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set y [expr {$dir eq "in" ? $die_y : 0}]
-    place_pin -pin_name $name -layer M7 -location [list [bus_pin_x $bit] $y] \
-        -pin_size {0.064 0.32} -force_to_die_boundary
+    place_pin -pin_name $name -layer M7 -location [list [on_m7_track [bus_pin_x $bit]] $y] \
+        -pin_size [list $m7_width 0.32] -force_to_die_boundary
     incr bus_pins
 }
 if {$bus_pins != 1026} {
