@@ -218,3 +218,31 @@ further in twenty more), and the ECO stage takes every signal net that the route
 names, removes its wires and routes it again together with the nets its repairs changed
 (``flow/bse_top/eco.tcl``, ``ECO_DRC``). The placement, tree and global route are rerun from the
 changed pins.
+
+The first run of the third pass (pins on the track grid only) ended global routing with 8,011
+tracks of overflow (second pass: 2,947), the bottleneck on M4 at the north edge near x = 222 um,
+and SS setup at -972.9 ps: the ingest broadcast buffer ``ingest_west_89`` reached
+``u_panel2/ing_data[17]`` through 1,214 ps of wire, its guides 196 um on M6 and 137 um on M7 where
+the straight drop is 163 um. The pin placer had packed the 256 ``s_axis_tdata`` pins into 36 um
+(x = 184.7 to 220.8 um) of their 128 um region, with their registers beneath them, so that all
+512 horizontal runs to the two columns started from one corner of the north edge. That run was
+stopped in its round 0 of detailed routing.
+
+``pins.tcl`` now places the stream data pins itself: spread evenly over the region (0.5 um
+apart), in the x order of the partition's ``ing_data`` pins, one M7 track each and off the
+downlink pins' tracks. From there (flow 19c7467 and this change):
+
+============================  ==========================  ==========================
+Stage                         SS (func)                   FF (func)
+============================  ==========================  ==========================
+placement (ideal clocks)      setup -11.0 ps, hold +10.3  --
+clock tree                    setup 0.0, hold -120.8 ps   hold -114.3 ps
+global route (CUGR)           setup -206.3 ps (TNS        setup +134.3, hold -129.2
+                              -257.0), hold -136.8 ps
+============================  ==========================  ==========================
+
+Global routing left 640 tracks of overflow (bottleneck on M4). The tree step inserted 4,824 hold
+buffers (second pass: 6,686). The worst setup path is one broadcast net,
+``ingest_west_135`` to ``u_panel2/ing_data[220]``, with 317 ps of wire and 950 ps of slew at the
+pin; the next paths miss by 16 ps. Hold misses at both corners are on the AXI4-Lite crossings
+(left to one-corner sessions, ``constraints/bse_top.sdc``).

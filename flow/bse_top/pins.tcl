@@ -70,6 +70,56 @@ if {$bus_pins != 1026} {
 }
 
 # ----------------------------------------------------------------------------
+# Stream data, spread bit by bit over the spine
+# ----------------------------------------------------------------------------
+# Each s_axis_tdata bit is registered under its pin and runs from there
+# west and east to the partitions' ing_data pins. Left to the pin placer,
+# the 256 pins packed into 36 um at the east end of their region, with
+# their registers beneath, and global routing ended with 8,011 tracks of
+# overflow at the north edge and the broadcast detoured (-973 ps at SS,
+# runs/top_route.rst). The pins now spread evenly over the region, in the
+# order of the partition's ing_data pins, one M7 track each, off the
+# downlink pins' tracks.
+set used_tracks [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^dl_in_} [$bterm getName]]} continue
+    set bx [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+    dict set used_tracks [expr {($bx - $m7_grid) / $m7_step}] 1
+}
+set panel0 [$block findInst u_panel0]
+set ranked {}
+foreach iterm [$panel0 getITerms] {
+    if {[regexp {^ing_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+        lappend ranked [list $bit [[$iterm getBBox] xMin]]
+    }
+}
+set ranked [lsort -integer -index 1 $ranked]
+set data_count [llength $ranked]
+if {$data_count != 256} {
+    utl::error FLW 1123 "u_panel0 has $data_count ing_data pins, expected 256"
+}
+set data_half  $::env(INGEST_ROW_HALF)
+set data_pitch [expr {2.0 * $data_half / $data_count}]
+set rank 0
+foreach entry $ranked {
+    set bit [lindex $entry 0]
+    set x [expr {$spine_x - $data_half + ($rank + 0.5) * $data_pitch}]
+    set track [expr {round(($x * $dbu - $m7_grid) / double($m7_step))}]
+    while {[dict exists $used_tracks $track]} {
+        incr track
+    }
+    dict set used_tracks $track 1
+    set name "s_axis_tdata\[$bit\]"
+    if {[$block findBTerm $name] eq "NULL"} {
+        utl::error FLW 1124 "no port $name"
+    }
+    place_pin -pin_name $name -layer M7 \
+        -location [list [expr {($m7_grid + $track * $m7_step) / double($dbu)}] $die_y] \
+        -pin_size [list $m7_width 0.32] -force_to_die_boundary
+    incr rank
+}
+
+# ----------------------------------------------------------------------------
 # The other pins by side
 # ----------------------------------------------------------------------------
 # The stream data sits north at the centre, over the spine, where its
@@ -79,17 +129,14 @@ if {$bus_pins != 1026} {
 # north over the strip, where the output buffer sits, because m_axis_tready
 # arrives 450 ps into the cycle and enables the beat register. The rest go
 # south.
-set data_pins {}
 set control_pins {}
 set result_pins {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || $name in {core_clk scan_clk}} continue
-    if {[regexp {^dl_} $name]} continue
-    if {[regexp {^s_axis_tdata} $name]} {
-        lappend data_pins $name
-    } elseif {[regexp {^s_axis_} $name]} {
+    if {[regexp {^(dl_|s_axis_tdata)} $name]} continue
+    if {[regexp {^s_axis_} $name]} {
         lappend control_pins $name
     } elseif {[regexp {^m_axis_} $name]} {
         lappend result_pins $name
@@ -98,12 +145,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set half      $::env(INGEST_ROW_HALF)
 set strip_x   [expr {$spine_x + $::env(TOP_SPINE) / 2.0 + $::env(PANEL_SIDE)}]
 set die_x     [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set strip_end [expr {$die_x - 2.0}]
-set_io_pin_constraint -pin_names $data_pins \
-    -region [format "top:%.3f-%.3f" [expr {$spine_x - $half}] [expr {$spine_x + $half}]]
 set_io_pin_constraint -pin_names $control_pins \
     -region [format "top:%.3f-%.3f" [expr {$strip_x - 12.0}] [expr {$strip_x - 1.0}]]
 set_io_pin_constraint -pin_names $result_pins -region [format "top:%.3f-%.3f" $strip_x $strip_end]
