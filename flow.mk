@@ -33,6 +33,7 @@ endef
 PANEL_RESULTS := $(FLOW_BUILD)/bse_panel/results/asap7/bse_panel/base
 PANEL_VIEWS   := $(FLOW_BUILD)/bse_panel/views
 TOP_RESULTS   := $(FLOW_BUILD)/bse_top/results/asap7/bse_top/base
+TOP_REPORTS   := $(FLOW_BUILD)/bse_top/reports/asap7/bse_top/base
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 PANEL_MACROS  := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -263,6 +264,7 @@ top-route: top-grt
 top-route-run:
 	$(call orfs,bse_top,do-5_2_route,$(ROUTE_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
+	cp -p $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
 
 # TOP_ECO = 0 passes the router's database on unrepaired (a first pass that
 # must reach sign-off within a session); its value is part of the stage key.
@@ -276,22 +278,31 @@ top-eco: top-route
 # One corner a session: slow (slew, capacitance, setup, hold), then fast
 # (hold), each routing its own changes (flow/bse_top/eco.tcl)
 TOP_LOGS := $(FLOW_BUILD)/bse_top/logs/asap7/bse_top/base
-define top_eco
+# $(call top_eco_step,STEP,CORNER,IN,SPEF,LOG,OUT,DRC,ROUTE)
+define top_eco_step
 	cd $(FLOW_ROOT) && $(FLOW_ENV) OMP_NUM_THREADS=$(ROUTE_CORES) FLOW_LIB=$(FLOW_ROOT)/flow \
-	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(1).lib" \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_CORNER=$(1) \
-	  ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=constraints/bse_top_flow.sdc \
+	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(2).lib" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_STEP=$(1) ECO_CORNER=$(2) \
+	  ECO_IN=$(3) ECO_SPEF=$(4) ECO_OUT=$(6) ECO_DRC=$(7) ECO_ROUTE=$(8) ECO_SDC=constraints/bse_top_flow.sdc \
 	  openroad -threads $(ROUTE_CORES) -exit -no_init flow/bse_top/eco.tcl \
-	  > $(TOP_LOGS)/5_2_eco_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/5_2_eco_$(1).log; exit 1; }
-	grep FLW-113 $(TOP_LOGS)/5_2_eco_$(1).log
+	  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+	grep FLW-113 $(5)
+endef
+
+# $(call top_eco,CORNER,IN,OUT,DRC,ROUTE): extraction, then repair; the
+# session that routes (ROUTE = 1) has its result extracted for the record
+define top_eco
+	$(call top_eco_step,extract,$(1),$(2),$(basename $(2))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_in.log)
+	$(call top_eco_step,repair,$(1),$(2),$(basename $(2))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1).log,$(3),$(4),$(5))
+	$(if $(filter 1,$(5)),$(call top_eco_step,extract,$(1),$(3),$(basename $(3))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_out.log))
 endef
 
 top-eco-run:
 ifeq ($(TOP_ECO),0)
 	cp -p $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 else
-	$(call top_eco,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb)
-	$(call top_eco,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb)
+	$(call top_eco,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_REPORTS)/5_route_drc_drt.rpt,0)
+	$(call top_eco,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb,$(TOP_REPORTS)/5_route_drc_drt.rpt,1)
 endif
 	$(call orfs,bse_top,do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
 

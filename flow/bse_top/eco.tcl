@@ -1,25 +1,43 @@
 # ============================================================================
 # eco.tcl : bse_top timing repair on the routed database, one corner
 # ============================================================================
-# openroad -exit -no_init flow/bse_top/eco.tcl, with ECO_IN (the routed
-# database), ECO_OUT, ECO_CORNER (slow or fast), ECO_SDC (the flow
-# constraints), MACRO_LIBS, PLATFORM_DIR, PROJECT_ROOT, FLOW_LIB and the
-# routing layers set (flow.mk, top-eco).
+# openroad -exit -no_init flow/bse_top/eco.tcl, with ECO_STEP, ECO_IN (the
+# routed database), ECO_SPEF, ECO_CORNER (slow or fast), ECO_SDC (the flow
+# constraints), MACRO_LIBS, PLATFORM_DIR, PROJECT_ROOT, FLOW_LIB and, for
+# the repair, ECO_OUT, ECO_DRC and the routing layers set (flow.mk, top-eco).
+#
+# ECO_STEP = extract extracts ECO_IN into ECO_SPEF and reports its slack,
+# in a session of its own; ECO_STEP = repair reads that SPEF and repairs.
+# After extract_parasitics in the same session the detailed router reads
+# the routed wires wrongly: on the partition, with six nets to reroute,
+# its round 0 reached 361,470 violations after an extraction and 123
+# without one, on the same database.
 #
 # One corner is loaded a session, as sign-off does: with both loaded,
 # OpenSTA takes a generated clock's source latency from the fast corner
 # against the slow one's targets, and the AXI4-Lite crossings read 150 ps
 # worse in hold than they are (constraints/bse_top.sdc). The slow session
 # repairs slew, capacitance, setup and hold, the fast session hold.
-# The routed wires are extracted, and only new and resized cells may move.
+# Only new and resized cells may move.
 # Every net whose pins were added, resized or moved loses its wires, global
 # routing routes those nets again and the detailed router finishes them,
-# leaving the other wires as they are. When nothing needs repair the
-# database is written unchanged.
-foreach name {ECO_IN ECO_OUT ECO_CORNER ECO_SDC MACRO_LIBS PLATFORM_DIR PROJECT_ROOT
-              MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+# leaving the other wires as they are. The nets that the detailed
+# router's last report (ECO_DRC) names in a violation lose their wires as
+# well and are routed again the same way. When nothing needs repair and
+# the report names no net, the database is written unchanged.
+foreach name {ECO_STEP ECO_IN ECO_SPEF ECO_CORNER ECO_SDC MACRO_LIBS PLATFORM_DIR PROJECT_ROOT} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
+    }
+}
+if {$::env(ECO_STEP) ni {extract repair}} {
+    error "eco.tcl: ECO_STEP is $::env(ECO_STEP), not extract or repair"
+}
+if {$::env(ECO_STEP) eq "repair"} {
+    foreach name {ECO_OUT ECO_DRC ECO_ROUTE MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+        if {![info exists ::env($name)]} {
+            error "eco.tcl: $name is not set"
+        }
     }
 }
 if {$::env(ECO_CORNER) ni {slow fast}} {
@@ -36,13 +54,6 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-proc extract {} {
-    set spef [file rootname $::env(ECO_OUT)].spef
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-}
-
 proc slack_line {label} {
     utl::info FLW 1130 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
         $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
@@ -50,10 +61,50 @@ proc slack_line {label} {
         [llength [[ord::get_db_block] getInsts]]]
 }
 
-extract
-slack_line "routed, $::env(ECO_CORNER)"
+if {$::env(ECO_STEP) eq "extract"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+    slack_line "[file tail $::env(ECO_IN)], $::env(ECO_CORNER)"
+    exit
+}
+read_spef $::env(ECO_SPEF)
+
+# Nets named in the detailed router's violations
 set block [ord::get_db_block]
-if {($::env(ECO_CORNER) eq "fast" || [sta::worst_slack_cmd max] >= 0) && [sta::worst_slack_cmd min] >= 0 &&
+set fh [open $::env(ECO_DRC)]
+set drc_text [read $fh]
+close $fh
+set drc_nets [dict create]
+set markers 0
+foreach line [split $drc_text "\n"] {
+    if {[regexp {^violation type:} $line]} {
+        incr markers
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
+    foreach src [regexp -all -inline {\S+} $srcs] {
+        if {![regexp {^net:(.+)$} $src -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco.tcl: $::env(ECO_DRC) names net $name, which is not in the database"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set drc_nets $name $net
+    }
+}
+utl::info FLW 1133 "$markers violations in [file tail $::env(ECO_DRC)], [dict size $drc_nets] signal nets named"
+
+slack_line "routed, $::env(ECO_CORNER)"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+utl::info FLW 1136 "$unrouted signal nets without wires"
+if {[dict size $drc_nets] == 0 && $unrouted == 0 &&
+    ($::env(ECO_CORNER) eq "fast" || [sta::worst_slack_cmd max] >= 0) && [sta::worst_slack_cmd min] >= 0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     utl::info FLW 1131 "nothing to repair, database written unchanged"
     write_db $::env(ECO_OUT)
@@ -119,6 +170,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set nets [dict merge $nets $drc_nets]
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -130,9 +182,28 @@ utl::info FLW 1132 "$changed cells changed ([dict get $kinds new] new, [dict get
 global_route -end_incremental
 global_connect
 
+# The slow session leaves its changed nets to the fast one, so that the
+# detailed router runs once (each run is a whole round over the die).
+if {!$::env(ECO_ROUTE)} {
+    utl::info FLW 1135 "changed nets left unrouted for the next session"
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+# The detailed router takes every net that has guides: on the partition,
+# with six nets to reroute and every net's guides kept, its track
+# assignment took all 204,277 wires of the partition. Only nets without
+# wires (rerouted or new) keep their guides, so that the others stand as
+# they are.
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr kept
+    }
+}
+utl::info FLW 1134 "$kept routed nets kept as they are"
+
 detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1
 global_connect
-
-extract
-slack_line "after repair, $::env(ECO_CORNER)"
 write_db $::env(ECO_OUT)
