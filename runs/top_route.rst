@@ -246,3 +246,30 @@ buffers (second pass: 6,686). The worst setup path is one broadcast net,
 ``ingest_west_135`` to ``u_panel2/ing_data[220]``, with 317 ps of wire and 950 ps of slew at the
 pin; the next paths miss by 16 ps. Hold misses at both corners are on the AXI4-Lite crossings
 (left to one-corner sessions, ``constraints/bse_top.sdc``).
+
+ECO stage on a routed database
+------------------------------
+
+``flow/bse_top/eco.tcl`` was tried on the partition's routed database (``5_2_route.odb``, clean
+at the end of its own routing) with a router report naming six signal nets, fast corner, 4
+threads:
+
+- with the extraction (``extract_parasitics``) in the same session as the detailed router, round
+  0 reached 361,470 violations at 30% and 777,975 at 80%, and in one run the router crashed; with
+  the same steps and no extraction, 69 at 30% and 123 at the end. The extraction therefore runs
+  in sessions of its own, which write the SPEF that the repair session reads.
+- with every net's guides kept, the router's track assignment took all 204,277 wires of the
+  partition; with the guides dropped from nets that keep their wires, 72 wires (the six nets).
+- read back and routed again with one net removed, the partition showed 123 metal-spacing
+  markers on M1 and M2 that its own routing run had not reported, each between a clock net (which
+  carries the tree's double-spacing rule) and a supply rail or signal net beside a pin; four more
+  rounds left all 123. Whether these stand in the layout or come only from reading the rule back
+  was not judged; sign-off's DRC of the partition, whose GDS holds the same wires, passed on the
+  windows it ran.
+- a report naming a net that is not in the database stops the script (``FLW`` error), as seen.
+
+A round over the whole die is a large part of each such run (8 minutes on the partition at 4
+threads), so the slow session leaves its changed nets unrouted and the fast session routes the
+changes of both. The top's second-pass ECO is not run in this pass: the third pass goes from its
+detailed routing to fill and GDS with ``TOP_ECO=0``, to reach a whole sign-off run within the
+session.
