@@ -230,7 +230,7 @@ stopped in its round 0 of detailed routing.
 
 ``pins.tcl`` now places the stream data pins itself: spread evenly over the region (0.5 um
 apart), in the x order of the partition's ``ing_data`` pins, one M7 track each and off the
-downlink pins' tracks. From there (flow 19c7467 and this change):
+downlink pins' tracks. From there (flow b0e462c):
 
 ============================  ==========================  ==========================
 Stage                         SS (func)                   FF (func)
@@ -273,3 +273,30 @@ threads), so the slow session leaves its changed nets unrouted and the fast sess
 changes of both. The top's second-pass ECO is not run in this pass: the third pass goes from its
 detailed routing to fill and GDS with ``TOP_ECO=0``, to reach a whole sign-off run within the
 session.
+
+Detailed routing, third pass
+----------------------------
+
+From the CUGR global route of flow b0e462c, on 8 threads, twenty rounds after round 0 (2 h 53 min
+in the router, peak 36.8 GB). Violations after each reported round: 6,980 (round 0, 51 minutes),
+531, 264, 71, 12, 12, then 11 from round 6 to the end. The 11 left (``5_route_drc.rpt``):
+
+- 10 end-of-line keep-outs on M5 at y = 157.06 um, the north edge of the south partitions, on
+  five broadcast nets (``ingest_east_1``, ``_112``, ``_190``, ``ingest_west_1``, ``_190``) where
+  each meets its partition pin; the same five nets held the same markers in the second pass, so
+  they follow from those pins of the partition's abstract and not from the top's routes;
+- 1 short on M6 between ``ingest_west_49_net`` and the obstruction of ``u_panel0``, 15 um inside
+  its north-west quarter (x = 119.03 um, y = 184.13 um).
+
+No metal-spacing or rect-only marker is left at the die edge: the 98 of the second pass are gone
+with the pins on the track grid. The database goes on to fill and GDS unrepaired (``TOP_ECO=0``).
+
+Clean checkout
+--------------
+
+A clone of commit 76ebc50 into an empty folder ran ``make -f flow.mk panel-final`` (55 minutes).
+Its stage keys for the partition's tree, global route, detailed route and final stage equal
+those of the working build, so the placed, routed and final databases it wrote are the same
+files; the synthesized netlist differs only in the source paths that Yosys writes into its
+attributes, and the GDS in its bytes (not compared further). The top was not rebuilt from the
+clean checkout.
