@@ -51,3 +51,41 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
       enabled = ENA | SE;
   assign GCLK = CLK & enabled;
 endmodule
+
+// The other drive strengths of the clock gate, which repair may choose
+
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx3_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx5_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule

@@ -114,6 +114,24 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 8,715
      - n/a
      - 6,393
+   * - ``top_route`` 2
+     - 0f61065
+     - detailed route, round 35 (stopped)
+     - -146.1
+     - n/a
+     - -133.5
+     - 2,947
+     - 113
+     - n/a
+   * - ``top_route`` 3
+     - 0f61065
+     - final, GDS (no ECO)
+     - -128.6
+     - -128.6
+     - -110.0
+     - 640
+     - 11
+     - 6,265
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -124,3 +142,7 @@ RTL ``f081890 +`` is the first commit at ``FINE_MULTS`` = 4 with the working cop
 ``bse_coarse_power.v``, ``bse_dft4x4.v`` and ``bse_ingest.v`` as of 18:50, which were committed in
 6b321a5. The top row is timed from views of that placed partition (placement estimates, no clock
 tree), so its slack leaves out paths inside the partitions.
+
+``top_route`` 2 gives the global-route slack (CUGR parasitics). ``top_route`` 3 gives sign-off's
+func slack on the final database (whole top run, ``signoff_top_whole.rst``), its overflow at
+global route, the router's count after twenty rounds and the flow's final cell area.

@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. signoff_top_whole.rst : first whole sign-off run of the top
+.. ===========================================================================
+
+===========================================
+Run: whole sign-off of the top, third pass
+===========================================
+
+``signoff run signoff/bse_top.toml --out build/signoff/bse_top -j 10`` was run on the top's final
+database, netlist, SPEF and GDS of the third pass (flow b0e462c, RTL 0f61065, detailed routing
+of twenty rounds, fill and GDS with ``TOP_ECO=0``, so with no repair on the routed database),
+with the partition's views of its signed-off run. It took 27 minutes. The tool's verdict::
+
+    SIGNOFF FAIL bse_top (not signed off): 8 passed; failed: gatesim, equiv, placement, macros,
+      grid, antenna, power, lvs, corners, parasitics, sdc, levels; open: rtl, structure,
+      crossings, routing, ir, drc, slack, clocks, electrical, goals, record; not applicable:
+      frozen, rebuilt, faults
+
+Check by check, as the tool printed them (cut at 90 characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  antenna      0 of 1 items passed, 14 s
+    FAIL  placement    4 of 5 items passed, 29 s
+    PASS  size         2 of 2 items passed, 30 s
+    OPEN  structure    4 of 6 items passed, 44 s
+    PASS  design       14 of 14 items passed, 53 s
+    FAIL  grid         7 of 8 items passed, 58 s
+    FAIL  equiv        6 of 7 items passed, 71 s
+    FAIL  parasitics   3 of 4 items passed, 137 s
+    OPEN  electrical   12 of 25 items passed, 138 s
+    OPEN  slack        55 of 72 items passed, 251 s
+    FAIL  corners      17 of 18 items passed, 268 s
+    OPEN  crossings    6 of 7 items passed, 326 s
+    PASS  bench        16 of 16 items passed, 343 s
+    FAIL  power        4 of 5 items passed, 354 s
+    FAIL  macros       15 of 16 items passed, 357 s
+    PASS  coverage     5 of 5 items passed, 421 s
+    FAIL  gatesim      24 of 25 items passed, 534 s
+    OPEN  ir           1 of 2 items passed, 552 s
+    FAIL  lvs          7 of 8 items passed, 557 s
+    PASS  exceptions   3 of 3 items passed, 570 s
+    OPEN  clocks       17 of 26 items passed, 570 s
+    PASS  constrained  33 of 33 items passed, 571 s
+    FAIL  sdc          41 of 43 items passed, 572 s
+    OPEN  routing      5 of 7 items passed, 648 s
+    OPEN  rtl          5 of 6 items passed, 1203 s
+    PASS  mutants      2 of 2 items passed, 1241 s
+    OPEN  drc          3 of 4 items passed, 1636 s
+    FAIL  levels       1 of 2 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+
+Reading the failures
+--------------------
+
+Ten of the twelve failed checks (gatesim, equiv, placement, macros, grid, antenna, power, lvs,
+corners, parasitics) and ``levels`` failed on one item only: "nothing fails under the pending
+row ... remove the row". Every measured item of those checks passed on the top's final
+database; their rows were removed from ``signoff/pending``. The tool's notes limit what they
+mean: LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS deck) and did
+not look inside ``bse_panel``; the two strip SRAM types are black boxes taken as their LEF pins;
+power counts each partition with the 19.89 mW of its own run, the strip SRAMs by Liberty.
+
+The misses, each with its row in ``signoff/pending``:
+
+- ``sdc`` (failed): in shift mode the port budgets fall outside the tool's window: input delays
+  from -0.121 to 1.879 ns and output delays from 0.121 to 2.121 ns against the mean clock arrival
+  at SS, where min must be at most 0 and max at least 2.
+- ``slack`` (open): func SS setup -128.6 ps on one endpoint (the ingest broadcast to
+  ``u_panel2/ing_data[220]``, the net that global routing had already shown with 317 ps of
+  wire); func hold -113 ps at SS and -110 ps at FF on 204 to 321 endpoints of the AXI4-Lite
+  crossings; shift hold -616 ps at SS on 983 endpoints (``scan_in[33]`` to ``u_axil``); capture
+  setup -392 ps at SS (``scan_en`` to ``u_shift_phase``). The ECO stage that would repair them
+  was not run in this pass.
+- ``electrical`` (open): 125 pins over the 0.32 ns slew limit at SS, 54 at TT, 43 at FF, worst
+  ``u_axil/_2349_/A2`` at 0.600 ns.
+- ``clocks`` (open): port skew in func 55.5 ps at SS against 45.2 ps (151 of 1,431 port
+  registers, the ingest data registers); in capture, ``scan_clk`` port skew 442 ps against
+  250 ps at 8 registers of ``u_shift_phase``.
+- ``ir`` (open): static VSS drop 2.52% (17.6 mV) against 1.7%, at ``u_core/u_sector0/u_mem`` in
+  the south-east corner of the strip; VDD passed.
+- ``drc`` (open): four M7.W.3 markers ("M7 horizontal width may not be an even integer multiple
+  of its minimum width") at (155.92, 0.32), (157.90, 0.32), (157.90, 0.00) and one more: the
+  ``core_clk`` and ``scan_clk`` pins, which ``pins.tcl`` draws 64 nm wide. The deck ran on 272 of
+  1,360 windows; 142,781 markers in 17 rules that stock blocks break too were not judged.
+- ``routing`` (open): the router's 11 violations (10 end-of-line keep-outs on M5, 1 short on M6,
+  runs/top_route.rst).
+- ``structure`` (open): 10 constant outputs (``m_axis_tdata[39]``, ``[44]`` to ``[47]`` and 5 more)
+  and 4 unread inputs (the low two bits of both AXI4-Lite addresses) are not listed under
+  ``[[allow]]``.
+- ``crossings`` (open): in capture mode 32 crossings from ``u_panel*.scan_out`` (read as
+  asynchronous) to the top's ``scan_out`` ports have no entry.
+- ``rtl`` (open): 173 of 7,419 registers' next states differ from the RTL, first
+  ``u_core.u_fine.u_rank.beam[1][*]``, and 43 registers of the final netlist have no partner,
+  while ``equiv`` (netlist against synthesis) passed. Not traced yet.
+- ``goals`` (open): ``bench_cycles`` 2,347 against the locked 1,400, the specification's figure
+  for 8 fine multiplies (2,400 at the built 4).
+- ``record`` (open): the top had no row in ``runs/signoff.csv``.
+
+``mutants`` passed, with four survivors noted by the tool (the pass queue's tail entry, a
+partition ingest read-valid term, the sector BIST engine's ``done`` and one bank's ``ce``),
+the same kinds as listed in the README.
+
+Figures line of the run::
+
+    bench_cycles=2347 bench_stall_cycles=4888 synth_cells=36934 die_area_um2=1.3235e+05
+    core_area_um2=1.3078e+05 cell_area_um2=6265.2 wire_length_um=7.1826e+05 power_mw=114.63
+    period_ns=0.9042 setup_slack_ns=-0.39197 hold_slack_ns=-0.61601 timed_endpoints=76184
+
+Own checks on the same final databases
+--------------------------------------
+
+Run with ``make check-NAME`` after the sign-off run, whose export the timing checks read:
+
+=======================  ===================================================  ======
+Check                    Figure                                               Result
+=======================  ===================================================  ======
+four_state_reset         no unknown control output after either reset         pass
+scan_shift               40 of 40 chains shifted (7,260 top scan flops)       pass
+bist_gate                23 of 23 SRAMs exercised, no error                   pass
+slvt_share               top 0.394% of 42,900 cells                           pass
+hold_buffer_share        top 5.613% of cell area (4,824 hold buffers)         pass
+shift_ir                 top worst 0.904% against 1.7%                        pass
+shift_phase_spacing      phases 4.712 ns apart at SS, 4.800 ns at FF          pass
+flat_timing              func SS setup -229 ps, hold -113 ps; shift hold      miss
+                         -616 ps SS; capture setup -468 ps SS
+top_own_utilization      21.3% against 52%                                    miss
+=======================  ===================================================  ======
+
+``scan_shift`` first stopped at compilation: the final top netlist holds three
+``ICGx5_ASAP7_75t_R`` clock gates, sized up by repair, which its cell models lacked. The other
+drive strengths of the clock gate were added to ``checks/scan_shift_cells.v`` and the check was
+run again.
+
+Layout
+------
+
+.. image:: bse_top_final.png
+
+The routed top from its final DEF (partitions as their abstracts): the downlink and ingest
+crossings run straight down over both columns on M7, the spine and channel cross in the middle,
+and the strip with the top's SRAMs and logic lies to the east.
