@@ -6,12 +6,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-# Both clocks under the spine, which leads them up to the hub at the crossing
 set spine_x [expr {[$core xMin] / double($dbu) + $::env(PANEL_SIDE) + $::env(TOP_SPINE) / 2.0}]
-place_pin -pin_name core_clk -layer M7 -location [list [expr {$spine_x - 1.0}] 0] \
-    -pin_size {0.064 0.32} -force_to_die_boundary
-place_pin -pin_name scan_clk -layer M7 -location [list [expr {$spine_x + 1.0}] 0] \
-    -pin_size {0.064 0.32} -force_to_die_boundary
 
 # ----------------------------------------------------------------------------
 # Downlink bus, one straight vertical track a bit
@@ -51,6 +46,15 @@ proc on_m7_track {x} {
     set n [expr {round(($x * $dbu - $m7_grid) / double($m7_step))}]
     return [expr {($m7_grid + $n * $m7_step) / double($dbu)}]
 }
+# Both clocks under the spine, which leads them up to the hub at the
+# crossing. At 64 nm, twice the M7 width, their pins broke the deck's
+# M7.W.3 (a width may not be an even multiple of the minimum; whole top
+# run, runs/signoff_top_whole.rst).
+place_pin -pin_name core_clk -layer M7 -location [list [on_m7_track [expr {$spine_x - 1.0}]] 0] \
+    -pin_size [list $m7_width 0.32] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M7 -location [list [on_m7_track [expr {$spine_x + 1.0}]] 0] \
+    -pin_size [list $m7_width 0.32] -force_to_die_boundary
+
 set bus_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -11,9 +11,9 @@ one hardened partition, `bse_panel`, with 23 SRAMs.
 
 The picture shows `bse_panel` after placement (run `fine4_place`): the five 256x128 SRAMs stand as
 two facing pairs and a single against the south edge, and the logic fills the north band and the
-side that faces the spine. The top after its clock tree (run `top_cts`, partitions drawn as their
-abstracts, the strip with the top's SRAMs to the east) is in
-[runs/bse_top_cts.png](runs/bse_top_cts.png).
+side that faces the spine. The routed top of the third pass (partitions drawn as their abstracts, the
+straight M7 crossings over both columns, the strip with the top's SRAMs to the east) is in
+[runs/bse_top_final.png](runs/bse_top_final.png).
 
 The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review findings with their cover are in
@@ -24,12 +24,18 @@ The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are speci
 The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` gave SIGNOFF PASS
 (28 checks passed, 6 not applicable) at commit 0f61065, on the routed database of run
 `fine4_route` and the RTL as frozen below. The top, and so the design, is not signed off. Its
-second pass (flow commit 1bfaf1f, run record [top_route](runs/top_route.rst)) puts every crossing
-of a partition on a straight track and routes globally with CUGR: M7 over the partitions is left
-without overflow, and the detailed router went from 11,536 violations after its first round to
-113 after round 34, where it was still running at the end of this session. Its fill, GDS, the
-timing ECO on the routed database (`top-eco`) and the whole sign-off run are the open work. Every
-open item is listed in [signoff/pending](signoff/pending) with its figure.
+third pass (flow b0e462c, run records [top_route](runs/top_route.rst) and
+[signoff_top_whole](runs/signoff_top_whole.rst)) reached GDS: the downlink pins on the M7 track
+grid and the stream data pins spread in the partition's pin order took global routing to 640
+tracks of overflow and detailed routing to 11 violations after twenty rounds, all at partition
+pins. The first whole sign-off run of the top, on that GDS with no repair on the routed database,
+gave SIGNOFF FAIL: 8 checks passed; gatesim, equiv, placement, macros, grid, antenna, power, LVS,
+corners, parasitics and levels failed only on pending rows that no longer had a miss (removed
+since); the misses are timing (func SS setup -128.6 ps on one net, func hold -113 ps on the
+AXI4-Lite crossings, shift hold -616 ps), slew, clock port skew, the SDC's shift budgets, VSS drop
+2.52% against 1.7%, four DRC markers on the clock pins, the 11 routing markers, unlisted
+constant outputs and capture-mode crossings, and 173 registers whose next states differ from the
+RTL. Every open item is listed in [signoff/pending](signoff/pending) with its figure.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
@@ -65,15 +71,22 @@ Each figure names its run and commit.
 | Partition full-toggle shift IR | 0.7% | 0.25% (VDD), 0.24% (VSS) | `check-shift_ir`, fcfeed8 |
 | Four-state reset, both resets and each alone | no unknown control output | none | `check-four_state_reset`, 0f61065 |
 | Top, func, clock tree stage | setup 0 at SS, hold 0 | -94.0 ps SS setup, +27.1 ps SS and +8.4 ps FF hold | `top_cts`, fcfeed8 |
-| Top own-area utilization | 52% | 21.6% after the clock tree (no floorplan can reach it) | `check-top_own_utilization` on `4_cts.odb`, fcfeed8 |
+| Top own-area utilization | 52% | 21.3% on the final database (no floorplan can reach it) | `check-top_own_utilization` on `6_final.odb`, b0e462c |
 | Top SLVT share | 25% of cells | 0.51% after the clock tree | `check-slvt_share` on `4_cts.odb`, fcfeed8 |
 | Outline and channels | 1.2:1, channels 12 um at most | 1.2000, channel 11.91 um, spine 11.988 um | `check-top_own_utilization` on `4_cts.odb`, fcfeed8 |
 | Top, func, global route (no repair) | setup 0 at SS, hold 0 | -537.7 ps SS setup, -46.9 ps FF hold, overflow 8,715 | `top_route` first pass, 86cd3f6 |
 | Top, func, clock tree stage, second pass | setup 0 at SS, hold 0 | -86.6 ps SS setup, -130.9 ps SS and -128.4 ps FF hold (AXI4-Lite crossings, left to the ECO) | `top_route` second pass, 1bfaf1f |
 | Top, func, CUGR global route, second pass | setup 0 at SS, hold 0 | -146.1 ps SS setup, -133.5 ps FF hold, 2,947 tracks over, none on M7 | `top_route` second pass, 1bfaf1f |
-| Top detailed routing, second pass | 0 violations | 113 after round 34, still running | `top_route` second pass, 1bfaf1f |
-| Top routing, every mode at SS and FF, IR 1.7%, DRC, LVS | met | not run | |
-| Flat timing, shift-phase spacing, scan shift and BIST gate simulation on the final netlists | met | not run on the final top | |
+| Top detailed routing, second pass | 0 violations | 113 after round 34, stopped by the session's end | `top_route` second pass, 1bfaf1f |
+| Top, func, CUGR global route, third pass | setup 0 at SS, hold 0 | -206.3 ps SS setup (one net), -129.2 ps FF hold, 640 tracks over | `top_route` third pass, b0e462c |
+| Top detailed routing, third pass | 0 violations | 11 after 20 rounds (at partition pins) | `top_route` third pass, b0e462c |
+| Top, every mode, SS setup and FF hold (extracted, no ECO) | 0 | func -128.6 ps setup, -110.0 ps hold; shift hold -395 ps FF (-616 ps SS); capture setup -392 ps SS | whole top run, b0e462c |
+| Top static IR at workload power | 1.7% | 2.52% (VSS), VDD within | whole top run, b0e462c |
+| Top power, sustained workload | none | 114.63 mW | whole top run, b0e462c |
+| Top DRC, LVS (traced) | clean | 4 M7.W.3 markers on the clock pins; LVS passed | whole top run, b0e462c |
+| Top SLVT share, hold buffers, full-toggle shift IR | 25%, 8%, 1.7% | 0.394%, 5.613%, 0.904% | own checks on the final top, b0e462c |
+| Scan shift (40 chains), BIST gate (23 SRAMs), shift-phase spacing on the final netlists | pass, 0.8 ns | 40 of 40, 23 of 23, 4.712 ns | own checks on the final top, b0e462c |
+| Flat timing, final netlists and SPEF | 0 | func SS setup -229 ps, hold -113 ps; shift hold -616 ps SS | `check-flat_timing`, b0e462c |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -98,23 +111,41 @@ safe side.
 - Own checks written and each seen failing on a spoiled input: four-state reset, SLVT and
   hold-buffer shares, utilization, outline and channels, full-toggle shift IR, flat timing,
   shift-phase spacing, scan shift through 40 chains and BIST of 23 SRAMs on gate netlists.
+- The top to GDS (third pass) and its first whole sign-off run: gate simulation, equivalence,
+  placement, macros, grid, antenna, power, LVS (traced), corners, parasitics and levels pass
+  there, with the design, size, bench, coverage, mutants, constrained and exceptions checks.
+- Own checks passing on the final top: four-state reset, scan shift (40 of 40 chains), BIST gate
+  (23 SRAMs), SLVT share (0.394%), hold-buffer share (5.613%), full-toggle shift IR (0.904%) and
+  shift-phase spacing (4.712 ns at SS).
 
 ### Open
 
-- The top's detailed routing: 113 violations after round 34 of the second pass (86 spacing and
-  12 rect-only on M7, the rest on M5 and M6), still running at the end of the session. Then fill,
-  GDS, the timing ECO on the routed database one corner a session (func at CUGR parasitics: SS
-  setup -146.1 ps from `s_axis_tlast`, hold -132.7 ps SS and -133.5 ps FF on the AXI4-Lite
-  crossings, which the flow leaves to the ECO) and the whole sign-off run in every mode.
-- The top's clock tree is an H-tree whose branch buffers land in the spine and channel, up to
-  180 um from their leaves; repair put 6,686 hold buffers on it, mostly on scan links, which may
-  exceed the 8% hold-buffer share at the top (not yet measured on a final database).
-- The own checks on the final top: they need its final database, netlist and SPEF, and each fails
-  while they are missing. On the placed top the BIST gate simulation passed and the scan shift
-  simulation found the top's chains on the partitions' ports, which the flow now fixes
-  (`SCAN_PORT_OFFSET`).
-- The top's own-area utilization (R17), which no floorplan with a 1.2:1 outline and 54% partitions
-  can reach.
+- Repair on the routed top: the ECO stage (`top-eco`, `flow/bse_top/eco.tcl`) is written and was
+  tried on the partition, but the third pass went to GDS with `TOP_ECO=0`. The sign-off misses it
+  is meant for: func SS setup -128.6 ps on one ingest broadcast net, func hold -113 ps SS and
+  -110 ps FF on the AXI4-Lite crossings, shift hold -616 ps SS on 983 endpoints, capture setup
+  -392 ps SS (`scan_en` to `u_shift_phase`), 125 pins over the slew limit at SS. Read back into a
+  new session, the partition's clean routing showed 123 spacing markers at clock-net pins that
+  four rounds did not clear ([top_route](runs/top_route.rst)); whether they stand in the layout
+  was not judged.
+- Clock port skew: func 55.5 ps against 45.2 ps at the ingest data registers; capture `scan_clk`
+  442 ps against 250 ps at `u_shift_phase`.
+- The SDC's shift-mode port budgets fall outside sign-off's window (inputs -0.121 to 1.879 ns,
+  outputs 0.121 to 2.121 ns against the mean clock arrival).
+- Top static IR: VSS 2.52% against 1.7% at the south-east strip SRAM.
+- DRC: the `core_clk` and `scan_clk` pins were drawn 64 nm wide, which M7.W.3 forbids (4 markers).
+  `pins.tcl` now draws them at the M7 width on a track (commit after the run, placement not yet
+  rerun).
+- Routing: 11 router markers at partition pins (10 end-of-line keep-outs on M5 at the south
+  partitions' north edge, one M6 short over `u_panel0`), the same nets in two passes.
+- Sign-off's `structure` wants the 10 constant result bits and the 4 unread address bits listed
+  with reasons, and `crossings` an entry for the partitions' `scan_out` in capture mode.
+- Sign-off's `rtl` check: 173 of 7,419 registers' next states differ from the RTL and 43 netlist
+  registers have no partner (`u_core.u_fine.u_rank` first), while netlist-to-synthesis
+  equivalence passed; not traced yet.
+- Flat timing across the hierarchy fails with the same misses (func SS setup -229 ps).
+- The top's own-area utilization (R17): 21.3% on the final database against 52%, which no
+  floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
   `signoff/pending` with that reason.
@@ -122,7 +153,9 @@ safe side.
   the bank write-follow interlock, both used only at 8. Two more change no output: an SRAM bank's
   `ce` stuck at 1 while idle and the sector BIST engine's `done` stuck at 1, which the slower
   partition engines hide.
-- `make signoff` from a clean checkout has not been run end to end.
+- `make signoff` from a clean checkout has not been run end to end. A clean clone of 76ebc50 ran
+  `make -f flow.mk panel-final` with the same stage keys as the working build (the partition's
+  databases identical); the top was not rebuilt from it.
 
 ## Tools
 
