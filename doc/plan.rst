@@ -261,9 +261,11 @@ crossing, where the partial buses meet. Over a north partition M7 carries the po
 15% of its tracks), the bus (256) and the ingest broadcast (about 270) out of about 2,260 tracks.
 
 Each crossing is a straight track. The downlink pins stand bit by bit over their column, 0.583 um
-apart and at the same x on both edges, and each bit's port buffers, both stages and the inverters
-behind the scan flops stand at that x. The ingest register stands under its ``s_axis_tdata`` pin
-in the north row over the spine, and each net into the partitions' ingest pins has one driver for
+apart, on M7 tracks at the layer's width and at the same x on both edges, and each bit's port
+buffers, both stages and the inverters behind the scan flops stand at that x. The 256
+``s_axis_tdata`` pins spread 0.5 um apart over the 128 um above the spine, in the x order of the
+partitions' ``ing_data`` pins, off the downlink pins' tracks. The ingest register stands under its
+``s_axis_tdata`` pin in the north row over the spine, and each net into the partitions' ingest pins has one driver for
 each column, right above that column's pins, which both partitions of a column have at the same
 x. The ingest control stands at the north end of the strip, beside the ``s_axis`` control pins.
 Left to the placer, the bus gathered on 13 um of the channel and the first global route
