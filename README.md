@@ -184,7 +184,9 @@ cores, beside a running flow (commit 86cd3f6).
     make panel-final          # clock tree, routing, fill and GDS
     make panel-views          # LEF and Liberty views from the routed partition, one corner a session
     make top-place            # top through placement, on those views
-    make top-final            # top clock tree, routing, fill and GDS
+    make top-final            # top clock tree, routing, ECO on the routed database, fill and GDS
+                              # (TOP_ECO=0 passes the routed database on unrepaired, as the
+                              # third pass did)
     make top-bumps            # signoff/bse_top.bumps.toml from the top's grid
     make panel-count          # cell count of the partition at both sizes
     make own-checks           # the own checks in checks/, each on the final databases
