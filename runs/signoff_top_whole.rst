@@ -110,6 +110,22 @@ Figures line of the run::
     core_area_um2=1.3078e+05 cell_area_um2=6265.2 wire_length_um=7.1826e+05 power_mw=114.63
     period_ns=0.9042 setup_slack_ns=-0.39197 hold_slack_ns=-0.61601 timed_endpoints=76184
 
+Recording run
+-------------
+
+With the stale rows removed from ``signoff/pending``, ``signoff run signoff/bse_top.toml --record
+--out build/signoff/bse_top_record -j 12`` ran on the same databases (29 minutes) and wrote the
+top's 15 figures to ``runs/signoff.csv``. Its verdict::
+
+    SIGNOFF FAIL bse_top (not signed off): 18 passed; failed: record; open: rtl, structure,
+      crossings, routing, ir, drc, slack, clocks, electrical, sdc, goals; not applicable: frozen,
+      antenna, rebuilt, faults
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row bse_top:record: remove the row
+
+The ``record`` row was removed after it. Every open check holds the misses listed above, with
+the same figures; the ``sdc`` miss is now under its own row.
+
 Own checks on the same final databases
 --------------------------------------
 

@@ -35,7 +35,9 @@ since); the misses are timing (func SS setup -128.6 ps on one net, func hold -11
 AXI4-Lite crossings, shift hold -616 ps), slew, clock port skew, the SDC's shift budgets, VSS drop
 2.52% against 1.7%, four DRC markers on the clock pins, the 11 routing markers, unlisted
 constant outputs and capture-mode crossings, and 173 registers whose next states differ from the
-RTL. Every open item is listed in [signoff/pending](signoff/pending) with its figure.
+RTL. A repeat with those rows removed and `--record` (figures in
+[runs/signoff.csv](runs/signoff.csv)) gave 18 checks passed and 11 open, each open item listed in
+[signoff/pending](signoff/pending) with its figure.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
