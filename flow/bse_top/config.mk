@@ -141,6 +141,12 @@ export CLOCK_GATE_LEVELS      = u_lite_clk_gate/u_icg 7 \
                                 u_core/u_fine/u_combiner/u_ring_gate/u_icg 3 \
                                 u_core/u_fine/u_results/u_buffer_gate/u_icg 3
 
+# The phase counter's clock is delayed to the mean arrival of scan_clk's
+# registers in capture, 0.44 ns later than its place on the root at SS
+# (flow/bse_top/post_cts.tcl): six cells of about 70 ps and a driver.
+export PHASE_COUNTER_DELAY_CELL  = HB4xp67_ASAP7_75t_R
+export PHASE_COUNTER_DELAY_CELLS = 6
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

@@ -90,4 +90,69 @@ foreach {gate_name levels} $::env(CLOCK_GATE_LEVELS) {
     utl::info FLW 987 "$gate_name/CLK moved from $old to [$net getName], $level levels up"
 }
 
+# ----------------------------------------------------------------------------
+# Phase counter clock
+# ----------------------------------------------------------------------------
+# The falling-edge phase counter hangs on the scan_clk root, while in
+# capture scan_clk reaches every other register through a phase gate, a
+# clock multiplexer and a domain tree. On the third pass the counter's
+# registers sat at 0.121 ns at SS against a mean of 0.563 ns for scan_clk's
+# registers in capture (port skew 0.442 ns), and scan_en, counted from
+# that mean, reached the counter 0.392 ns after its edge
+# (runs/signoff_top_whole.rst). PHASE_COUNTER_DELAY_CELLS cells of
+# PHASE_COUNTER_DELAY_CELL (about 70 ps each at SS) and one buffer that
+# drives the eight registers now feed the counter's clock pins.
+set counter_pins {}
+foreach inst [$block getInsts] {
+    if {![string match u_shift_phase/* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+        lappend counter_pins $clock
+    }
+}
+if {[llength $counter_pins] == 0} {
+    utl::error FLW 990 "no u_shift_phase register found"
+}
+set counter_net [[lindex $counter_pins 0] getNet]
+foreach pin $counter_pins {
+    if {[$pin getNet] ne $counter_net} {
+        utl::error FLW 991 "the phase counter's clock pins are on more than one net"
+    }
+}
+set x_sum 0
+set y_sum 0
+foreach pin $counter_pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+}
+set counter_x [expr {$x_sum / [llength $counter_pins]}]
+set counter_y [expr {$y_sum / [llength $counter_pins]}]
+
+set db [ord::get_db]
+set delay_master  [$db findMaster $::env(PHASE_COUNTER_DELAY_CELL)]
+set driver_master [$db findMaster BUFx4_ASAP7_75t_R]
+if {$delay_master eq "NULL" || $driver_master eq "NULL"} {
+    utl::error FLW 992 "phase counter delay cells not in the library"
+}
+set feed $counter_net
+set stages [expr {$::env(PHASE_COUNTER_DELAY_CELLS) + 1}]
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set master [expr {$stage == $stages - 1 ? $driver_master : $delay_master}]
+    set cell [odb::dbInst_create $block $master clkdelay_shift_phase_$stage]
+    set net  [odb::dbNet_create $block clknet_shift_phase_$stage]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $cell setLocation $counter_x $counter_y
+    $cell setPlacementStatus PLACED
+    set feed $net
+}
+foreach pin $counter_pins {
+    $pin disconnect
+    $pin connect $feed
+}
+utl::info FLW 993 "[llength $counter_pins] phase counter clock pins moved from\
+    [$counter_net getName] behind $stages cells"
+
 source $::env(FLOW_LIB)/post_cts.tcl
