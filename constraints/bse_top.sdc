@@ -160,13 +160,18 @@ source /opt/signoff/sdc.tcl
 set scan_inputs  [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 
-# scan_clk reaches rising-edge registers only in capture. In the other modes
-# its only registers are the falling-edge phase counter, and scan port
-# budgets count from the scan_clk pin.
-if {$sdc_mode eq "capture"} {
-    set scan_outside [at_mean_arrival scan_clk]
+# Test port budgets count from the mean clock arrival at the registers
+# that take them. In shift these are the registers of the phase clocks,
+# which reach them through a phase gate and a clock multiplexer, about
+# 0.12 ns later than core_clk in the functional modes; the shift budgets
+# count from phase 0, which clocks the top's own registers. Ports that
+# reach the other phases get 5 to 20 ns more in setup and no same-edge
+# hold check. In the other modes scan_clk's registers are the phase
+# counter, and in capture every register.
+if {$sdc_mode eq "shift"} {
+    set scan_outside [at_mean_arrival scan_ph0]
 } else {
-    set scan_outside [list -clock scan_clk]
+    set scan_outside [at_mean_arrival scan_clk]
 }
 
 if {$test_clocked} {
