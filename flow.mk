@@ -275,34 +275,42 @@ top-eco: top-route
 	  $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_COMMON) flow/bse_top/eco.tcl $(TOP_KEYS)/eco_setting \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-eco-run
 
-# One corner a session: slow (slew, capacitance, setup, hold), then fast
-# (hold), each routing its own changes (flow/bse_top/eco.tcl)
+# One mode and corner a session: shift and capture (hold, slow corner),
+# then the flow constraints at the slow corner (slew, capacitance, setup,
+# hold) and the fast one (hold). Only the last session runs the detailed
+# router, on every session's changes (flow/bse_top/eco.tcl).
 TOP_LOGS := $(FLOW_BUILD)/bse_top/logs/asap7/bse_top/base
-# $(call top_eco_step,STEP,CORNER,IN,SPEF,LOG,OUT,DRC,ROUTE)
+# $(call top_eco_step,STEP,CORNER,IN,SPEF,LOG,OUT,DRC,ROUTE,MODE,REPAIR,MARGIN)
 define top_eco_step
 	cd $(FLOW_ROOT) && $(FLOW_ENV) OMP_NUM_THREADS=$(ROUTE_CORES) FLOW_LIB=$(FLOW_ROOT)/flow \
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(2).lib" \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_STEP=$(1) ECO_CORNER=$(2) \
-	  ECO_IN=$(3) ECO_SPEF=$(4) ECO_OUT=$(6) ECO_DRC=$(7) ECO_ROUTE=$(8) ECO_SDC=constraints/bse_top_flow.sdc \
+	  ECO_IN=$(3) ECO_SPEF=$(4) ECO_OUT=$(6) ECO_DRC=$(7) ECO_ROUTE=$(8) ECO_SDC=constraints/bse_top_$(9).sdc \
+	  ECO_REPAIR=$(10) ECO_HOLD_MARGIN=$(11) \
 	  openroad -threads $(ROUTE_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 	grep FLW-113 $(5)
 endef
 
-# $(call top_eco,CORNER,IN,OUT,DRC,ROUTE): extraction, then repair; the
-# session that routes (ROUTE = 1) has its result extracted for the record
+# $(call top_eco,NAME,MODE,CORNER,IN,OUT,ROUTE,REPAIR,MARGIN): extraction,
+# then repair; the session that routes has its result extracted for the
+# record
 define top_eco
-	$(call top_eco_step,extract,$(1),$(2),$(basename $(2))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_in.log)
-	$(call top_eco_step,repair,$(1),$(2),$(basename $(2))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1).log,$(3),$(4),$(5))
-	$(if $(filter 1,$(5)),$(call top_eco_step,extract,$(1),$(3),$(basename $(3))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_out.log))
+	$(call top_eco_step,extract,$(3),$(4),$(basename $(4))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_in.log,,,,$(2))
+	$(call top_eco_step,repair,$(3),$(4),$(basename $(4))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1).log,$(5),$(TOP_REPORTS)/5_route_drc_drt.rpt,$(6),$(2),$(7),$(8))
+	$(if $(filter 1,$(6)),$(call top_eco_step,extract,$(3),$(5),$(basename $(5))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_out.log,,,,$(2)))
 endef
 
+# Test modes take 20 ps of hold margin, which covers their fast corner
+# (shift: -71 ps at SS and -56 ps at FF before repair, runs/top_route.rst)
 top-eco-run:
 ifeq ($(TOP_ECO),0)
 	cp -p $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 else
-	$(call top_eco,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_REPORTS)/5_route_drc_drt.rpt,0)
-	$(call top_eco,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb,$(TOP_REPORTS)/5_route_drc_drt.rpt,1)
+	$(call top_eco,shift,shift,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_shift.odb,0,hold,20)
+	$(call top_eco,capture,capture,slow,$(TOP_RESULTS)/5_2_route_eco_shift.odb,$(TOP_RESULTS)/5_2_route_eco_capture.odb,0,hold,20)
+	$(call top_eco,slow,flow,slow,$(TOP_RESULTS)/5_2_route_eco_capture.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb,0,all,5)
+	$(call top_eco,fast,flow,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb,1,hold,5)
 endif
 	$(call orfs,bse_top,do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
 

@@ -23,10 +23,12 @@ module bse_rank (
   // the list and the next shifts it. The key is {power, ~beam} to send ties
   // to the lower beam number.
 
-  reg [31:0] power   [0:7];
-  reg [6:0]  beam    [0:7];
-  reg [3:0]  subband [0:7];
-  reg [7:0]  filled;
+  // The list is held as one register set per entry rather than as arrays,
+  // which synthesis would map as memories and name by word offset.
+  wire [31:0] power   [0:7];
+  wire [6:0]  beam    [0:7];
+  wire [3:0]  subband [0:7];
+  reg  [7:0]  filled;
   reg [5:0]  count;
 
   // -------------------------------------------------------------------------
@@ -81,31 +83,30 @@ module bse_rank (
   // -------------------------------------------------------------------------
   // Shift
   // -------------------------------------------------------------------------
-  always @(posedge clk) begin
-    if (insert_valid) begin
-      if (insert_above[0]) begin
-        power[0]   <= insert_power;
-        beam[0]    <= insert_beam;
-        subband[0] <= insert_subband;
-      end
-    end
-  end
-
   generate
-    for (s = 1; s < 8; s = s + 1) begin : g_shift
+    for (s = 0; s < 8; s = s + 1) begin : g_entry
+      reg [31:0] entry_power_q;
+      reg [6:0]  entry_beam_q;
+      reg [3:0]  entry_subband_q;
+      wire       shift_down = s > 0 && insert_above[s > 0 ? s - 1 : 0];
+
       always @(posedge clk) begin
         if (insert_valid & insert_above[s]) begin
-          if (insert_above[s-1]) begin
-            power[s]   <= power[s-1];
-            beam[s]    <= beam[s-1];
-            subband[s] <= subband[s-1];
+          if (shift_down) begin
+            entry_power_q   <= power[s > 0 ? s - 1 : 0];
+            entry_beam_q    <= beam[s > 0 ? s - 1 : 0];
+            entry_subband_q <= subband[s > 0 ? s - 1 : 0];
           end else begin
-            power[s]   <= insert_power;
-            beam[s]    <= insert_beam;
-            subband[s] <= insert_subband;
+            entry_power_q   <= insert_power;
+            entry_beam_q    <= insert_beam;
+            entry_subband_q <= insert_subband;
           end
         end
       end
+
+      assign power[s]   = entry_power_q;
+      assign beam[s]    = entry_beam_q;
+      assign subband[s] = entry_subband_q;
     end
   endgenerate
 

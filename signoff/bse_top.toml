@@ -58,6 +58,29 @@ scheme = "reset"
 from   = ["core_rst_n", "s_axil_aresetn"]
 reason = "reset pins are asserted asynchronously and synchronized in their own domain"
 
+# A partition's scan outputs are registers in its own view, which holds no
+# arc for them in capture. The tester reads scan_out only in shift.
+[[crossing]]
+scheme = "other"
+from   = ["u_panel*.scan_out"]
+to     = ["scan_out"]
+modes  = ["capture"]
+reason = "partition scan chain ends, gated by test_mode to the scan_out ports; the tester strobes scan_out only in shift, not after a capture pulse"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[39]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]",
+          "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "unused bits of the result beat, driven 0 (doc/interface.rst section 1.6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte lane bits of the word-wide AXI4-Lite slave, which ignores address bits [1:0] (doc/interface.rst section 3)"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

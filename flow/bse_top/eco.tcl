@@ -2,9 +2,10 @@
 # eco.tcl : bse_top timing repair on the routed database, one corner
 # ============================================================================
 # openroad -exit -no_init flow/bse_top/eco.tcl, with ECO_STEP, ECO_IN (the
-# routed database), ECO_SPEF, ECO_CORNER (slow or fast), ECO_SDC (the flow
-# constraints), MACRO_LIBS, PLATFORM_DIR, PROJECT_ROOT, FLOW_LIB and, for
-# the repair, ECO_OUT, ECO_DRC and the routing layers set (flow.mk, top-eco).
+# routed database), ECO_SPEF, ECO_CORNER (slow or fast), ECO_SDC (one
+# mode's constraints), MACRO_LIBS, PLATFORM_DIR, PROJECT_ROOT, FLOW_LIB
+# and, for the repair, ECO_OUT, ECO_DRC, ECO_ROUTE, ECO_REPAIR,
+# ECO_HOLD_MARGIN and the routing layers set (flow.mk, top-eco).
 #
 # ECO_STEP = extract extracts ECO_IN into ECO_SPEF and reports its slack,
 # in a session of its own; ECO_STEP = repair reads that SPEF and repairs.
@@ -16,8 +17,10 @@
 # One corner is loaded a session, as sign-off does: with both loaded,
 # OpenSTA takes a generated clock's source latency from the fast corner
 # against the slow one's targets, and the AXI4-Lite crossings read 150 ps
-# worse in hold than they are (constraints/bse_top.sdc). The slow session
-# repairs slew, capacitance, setup and hold, the fast session hold.
+# worse in hold than they are (constraints/bse_top.sdc). ECO_REPAIR = all
+# repairs slew, capacitance, setup and hold, and hold repairs hold only,
+# with ECO_HOLD_MARGIN. The flow constraints time the functional clocks
+# only, so the shift and capture modes get hold sessions of their own.
 # Only new and resized cells may move.
 # Every net whose pins were added, resized or moved loses its wires, global
 # routing routes those nets again and the detailed router finishes them,
@@ -34,7 +37,7 @@ if {$::env(ECO_STEP) ni {extract repair}} {
     error "eco.tcl: ECO_STEP is $::env(ECO_STEP), not extract or repair"
 }
 if {$::env(ECO_STEP) eq "repair"} {
-    foreach name {ECO_OUT ECO_DRC ECO_ROUTE MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    foreach name {ECO_OUT ECO_DRC ECO_ROUTE ECO_REPAIR ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
         if {![info exists ::env($name)]} {
             error "eco.tcl: $name is not set"
         }
@@ -42,6 +45,9 @@ if {$::env(ECO_STEP) eq "repair"} {
 }
 if {$::env(ECO_CORNER) ni {slow fast}} {
     error "eco.tcl: ECO_CORNER is $::env(ECO_CORNER), not slow or fast"
+}
+if {$::env(ECO_STEP) eq "repair" && $::env(ECO_REPAIR) ni {all hold}} {
+    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all or hold"
 }
 
 set ::env(FLOW_CORNER) $::env(ECO_CORNER)
@@ -103,9 +109,10 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 1136 "$unrouted signal nets without wires"
-if {[dict size $drc_nets] == 0 && $unrouted == 0 &&
-    ($::env(ECO_CORNER) eq "fast" || [sta::worst_slack_cmd max] >= 0) && [sta::worst_slack_cmd min] >= 0 &&
-    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+set repair_all [expr {$::env(ECO_REPAIR) eq "all"}]
+if {[dict size $drc_nets] == 0 && $unrouted == 0 && [sta::worst_slack_cmd min] >= 0 &&
+    (!$repair_all || ([sta::worst_slack_cmd max] >= 0 &&
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0))} {
     utl::info FLW 1131 "nothing to repair, database written unchanged"
     write_db $::env(ECO_OUT)
     exit
@@ -125,11 +132,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-if {$::env(ECO_CORNER) eq "slow"} {
+if {$repair_all} {
     repair_design
     repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that were there before stay where they are, unless resized
 set locked {}
