@@ -136,7 +136,16 @@ if {$repair_all} {
     repair_design
     repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# One hold pass left scan_in[33] at -33 ps after a single buffer in the
+# shift session (third pass), so the repair runs again while it gains
+set hold_before [sta::worst_slack_cmd min]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set hold_after [sta::worst_slack_cmd min]
+    utl::info FLW 1137 [format "hold pass %d: %.1f ps" $pass [expr {$hold_after * 1e12}]]
+    if {$hold_after * 1e12 >= $::env(ECO_HOLD_MARGIN) || $hold_after <= $hold_before} break
+    set hold_before $hold_after
+}
 
 # Cells that were there before stay where they are, unless resized
 set locked {}
