@@ -110,6 +110,15 @@ export POST_PDN_TCL = $(FLOW_LIB)/check_supply.tcl
 # arc, so each path at a partition reads up to 285 ps pessimistic and repair
 # would chase misses that are not there.
 export PLACE_DENSITY                 = 0.55
+
+# The placer's routability loop (RUDY estimate, cell inflation and a
+# restart of every region from its snapshot each round) took 8 rounds on
+# the third pass. After the rank list's change it took 25, the estimate
+# moving only between 1.126 and 1.187, and the density penalty grew until
+# the main region diverged (GPL-0305). At 14.6% utilization the top's
+# congestion comes from its pins and buses, which pins.tcl and
+# bus_place.tcl place, so the loop is off.
+export GPL_ROUTABILITY_DRIVEN        = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BLOCK_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_LIB)/check_constraints.tcl
