@@ -177,11 +177,11 @@ export SKIP_ANTENNA_REPAIR     = 1
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# Twenty rounds. In the second pass the count fell to 121 by round 15 and
-# then moved between 113 and 183 for twenty rounds more, six minutes a
-# round, on the same pin and partition-edge markers (runs/top_route.rst);
-# what is left after twenty rounds is rerouted net by net in the ECO stage.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Eight rounds. On the third pass the count fell from 6,980 after round 0
+# to 11 at round 6 and stayed there to round 20, six minutes a round, on
+# markers at partition pins (runs/top_route.rst). What is left is rerouted
+# net by net in the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ----------------------------------------------------------------------------
 # GDS
