@@ -294,12 +294,22 @@ from three levels above their nearest leaf, about 50 ps ahead of the registers. 
 arrivals are recorded in ``runs/top_cts.rst``.
 
 The phase comes from a mod-5 counter and decoder on the falling edge of ``scan_clk``, so at most
-one phase is enabled at a time and the counter's own edges lie 2.5 ns from every phase edge.
+one phase is enabled at a time and the counter's own edges lie 2.5 ns from every phase edge. The
+counter's clock passes six delay cells after the tree is built, which bring it level with the
+mean arrival of ``scan_clk`` at the other registers in capture (about 0.56 ns at SS). On the root
+it sat 0.44 ns ahead of them, and ``scan_en``, whose budget counts from that mean, reached it too
+late for its falling edge.
 Shift edges of different domains are therefore at least one scan period (5 ns) apart at every
 flop, against the 0.8 ns required, and each domain shifts at 40 MHz. Scan chains never cross a
 domain, so no lock-up latch is needed. Timing scripts apply case analysis to the multiplexer
 selects rather than to a clock gate's test enable, because OpenSTA passes no edge through a gate
 whose enable is held at 1.
+
+Port budgets in the test modes count from the mean clock arrival at the registers that take the
+ports. In shift these are clocked by the phase clocks, which pass a phase gate and a multiplexer
+and arrive about 0.12 ns later than ``core_clk`` does in the functional modes, so the shift
+budgets count from phase 0, the top's own domain. Ports that reach the other phases then have 5 to
+20 ns more in setup and no same-edge hold check.
 
 11 Power
 ========
@@ -326,9 +336,13 @@ top one for its three, started and read through AXI4-Lite.
 13 RTL freeze and outline
 =========================
 
-The RTL is frozen at commit 0f61065. Its last change gave the result stream two beat registers,
-because ``m_axis_tready`` missed its 450 ps budget at the top's clock tree stage by 109 ps. The
-outline that the first full pass fixes is given below.
+The RTL is frozen at commit be77441. Its last change holds the rank list of ``bse_rank`` as one
+register set per entry instead of arrays, because synthesis mapped the arrays as memories and
+named their flops by word offset (``beam[0][13:7]`` for entry 1), so that sign-off's ``rtl`` check
+found 173 registers whose next states differ from the RTL and 43 without a partner. The change
+before it gave the result stream two beat registers, because ``m_axis_tready`` missed its 450 ps
+budget at the top's clock tree stage by 109 ps. The outline that the first full pass fixes is
+given below.
 
 ==========================================  ==============
 Item                                        Figure
