@@ -300,3 +300,46 @@ those of the working build, so the placed, routed and final databases it wrote a
 files; the synthesized netlist differs only in the source paths that Yosys writes into its
 attributes, and the GDS in its bytes (not compared further). The top was not rebuilt from the
 clean checkout.
+
+Fourth pass: rank registers, test-mode budgets and the phase counter's clock
+----------------------------------------------------------------------------
+
+The fourth pass (flow aa7de6a, RTL be77441) starts again from synthesis, for these changes:
+
+- ``rtl/bse_rank.v`` holds the rank list as one register set per entry. Synthesis had mapped its
+  three arrays as memories and named every flop by its word offset in ``beam[0]``, ``power[0]`` and
+  ``subband[0]``, which sign-off's ``rtl`` check could not pair with the RTL (173 registers
+  differing, 43 without a partner, whole top run).
+- ``flow/bse_top/post_cts.tcl`` puts the phase counter's clock behind six HB4 delay cells and a
+  BUFx4 (``FLW-0993``), to meet the mean arrival of ``scan_clk`` in capture (0.121 ns against
+  0.563 ns at SS on the third pass).
+- ``constraints/bse_top.sdc`` counts the shift budgets from the mean arrival of phase 0 and the
+  other test budgets from that of ``scan_clk``. Read on the third pass's database, shift hold went
+  from -616 ps on 983 endpoints to -71 ps on 123 (``signoff run --only sdc,slack``), the rest on
+  the AXI4-Lite registers, whose tree is about 50 ps later than the mean.
+- The ECO stage gains hold sessions in shift and capture at the slow corner (20 ps margin), ahead
+  of the functional ones, and repeats a hold repair while it gains. Tried on the third pass's
+  routed database in shift: 226 buffers took hold from -61.3 ps to -33.1 ps in one repair, and a
+  second repair with 58 more reached +20.1 ps.
+- Detailed routing stops after eight rounds (the third pass stood at 11 from round 6 to 20).
+
+The first placement of the new netlist did not converge. The placer's routability loop, which
+restores every region from its snapshot after each round, ran 25 rounds with its congestion
+estimate between 1.126 and 1.187 (third pass: 8 rounds), and the main region then diverged at
+iteration 8,700 (``GPL-0305``). The top is 14.6% utilized and its congestion is set by its pins
+and buses, so the loop was turned off (``GPL_ROUTABILITY_DRIVEN = 0``), and global placement ended
+at iteration 386.
+
+============================  ==========================  ==========================
+Stage                         SS (func)                   FF (func)
+============================  ==========================  ==========================
+placement (ideal clocks)      setup 0.0, hold +10.5 ps    --
+clock tree                    setup +13.4, hold -119.7    hold -125.5 ps
+global route (CUGR)           setup -203.8 ps (TNS        setup +53.8, hold -133.2
+                              -25,290), hold -129.6 ps
+============================  ==========================  ==========================
+
+The tree step inserted 3,897 hold buffers. Global routing left 481 tracks of overflow (third pass:
+640). Every setup miss at global route is on one control net, from ``u_core_reset_sync`` through
+two placement buffers to the write stage of ``u_lite_bridge`` (137 registers), where a BUFx3
+drives 38 loads in 296 ps; it goes to the ECO stage's repair.
