@@ -340,6 +340,7 @@ global route (CUGR)           setup -203.8 ps (TNS        setup +53.8, hold -133
 ============================  ==========================  ==========================
 
 The tree step inserted 3,897 hold buffers. Global routing left 481 tracks of overflow (third pass:
-640). Every setup miss at global route is on one control net, from ``u_core_reset_sync`` through
-two placement buffers to the write stage of ``u_lite_bridge`` (137 registers), where a BUFx3
-drives 38 loads in 296 ps; it goes to the ECO stage's repair.
+640). The worst setup paths in the stage report are all on one control net, from
+``u_core_reset_sync`` through two placement buffers to the write stage of ``u_lite_bridge``, where
+a BUFx3 drives 38 loads in 296 ps and an INVx2 at the end of a long wire takes 248 ps. The
+endpoints behind the TNS were not counted. The net goes to the ECO stage's repair.
