@@ -314,8 +314,10 @@ budgets count from phase 0, the top's own domain. Ports that reach the other pha
 11 Power
 ========
 
-VDD and VSS bumps each lie on a 50 um grid over the outline, the two grids offset by 25 um. They
-feed M9 and M8 straps, which reach the partitions' M6 grid through M7 straps. Static drops add
+VDD and VSS bumps each lie on a 50 um grid over the outline, the two grids offset by 25 um, with
+the columns of both centred across the die, so that each net has eight columns of 16 um pads
+(VDD seven rows, VSS six). They feed M9 and M8 straps, which reach the partitions' M6 grid
+through M7 straps. Static drops add
 across the levels, and the target is 3% of 0.7 V at 1.25 times the workload power, so the drop at
 the workload power is held to 1.7% at the top and 0.7% in a partition. Sign-off takes the SRAM
 power from the SRAM views under the workload, which gives 3.1 mW per 256x128 in the partition. The
