@@ -344,3 +344,33 @@ The tree step inserted 3,897 hold buffers. Global routing left 481 tracks of ove
 ``u_core_reset_sync`` through two placement buffers to the write stage of ``u_lite_bridge``, where
 a BUFx3 drives 38 loads in 296 ps and an INVx2 at the end of a long wire takes 248 ps. The
 endpoints behind the TNS were not counted. The net goes to the ECO stage's repair.
+
+ECO stage on the third pass's routed database
+---------------------------------------------
+
+The four ECO sessions were tried on the third pass's routed database (copied from
+``5_2_route_drt.odb``, with its router report of 11 violations on 6 nets), 6 threads, while the
+fourth pass was routing. Each session's slack is the ECO's own extraction of its input and its
+repair's own figure (``FLW-1130``, ``RSZ``), not sign-off's:
+
+=========================  ==================================  ===============================
+Session                    Before repair                       Repair
+=========================  ==================================  ===============================
+shift, SS, hold            hold -61.3 ps (TNS -1,666.6)        284 buffers in two passes,
+                                                               +20.1 ps
+capture, SS, hold          setup -406.2 ps (``scan_en`` to     283 buffers, +20.1 ps
+                           the counter), hold -22.2 ps
+flow constraints, SS       setup -128.8 ps, hold -60.0 ps,     77 buffers and 7 resized for
+                           98 slew violations                  slew, 14 resized for setup
+                                                               (+17.7 ps), 184 hold buffers
+flow constraints, FF       setup +94.5, hold -59.8 ps          672 hold buffers, +5.0 ps
+=========================  ==================================  ===============================
+
+The extraction and repair of each session took one to two minutes. The fast session left 2,666
+nets without wires (1,332 from the sessions before it and 1,334 of its own) for the detailed
+router. Its round 0 went over the whole die: after 25 minutes it was at 30% with 994 violations
+(the top's own round 0 took 51 minutes at 8 threads). The run was stopped there so that the
+fourth pass could reach sign-off within the session, and no routed result of the ECO exists yet.
+The four sessions' 1,500 cells were placed and legalized without a placement failure. The setup
+repair could not buffer ``ingest_west_135`` (``RSZ-0075``, makeBufferedNet failed) and met the
+path by resizing instead.
