@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. signoff_top_whole.rst : first whole sign-off run of the top
+.. signoff_top_whole.rst : whole sign-off runs of the top
 .. ===========================================================================
 
-===========================================
-Run: whole sign-off of the top, third pass
-===========================================
+===========================================================
+Run: whole sign-off of the top, third and fourth passes
+===========================================================
 
 ``signoff run signoff/bse_top.toml --out build/signoff/bse_top -j 10`` was run on the top's final
 database, netlist, SPEF and GDS of the third pass (flow b0e462c, RTL 0f61065, detailed routing
@@ -151,11 +151,81 @@ top_own_utilization      21.3% against 52%                                    mi
 drive strengths of the clock gate were added to ``checks/scan_shift_cells.v`` and the check was
 run again.
 
+Fourth pass
+-----------
+
+The same command ran on the fourth pass's final database (flow aa7de6a, RTL be77441, eight
+rounds of detailed routing, fill and GDS with ``TOP_ECO=0``; ``runs/top_route.rst``), with the
+bump map of commit 937db73 and the configuration's new ``[[allow]]`` and ``[[crossing]]``
+entries. It took 32 minutes. The verdict::
+
+    SIGNOFF FAIL bse_top (not signed off): 17 passed; failed: rtl, crossings, ir, drc, sdc,
+      levels, record; open: structure, routing, slack, clocks, electrical, goals; not
+      applicable: frozen, antenna, rebuilt, faults
+
+``rtl``, ``crossings``, ``drc`` and ``sdc`` failed only on their pending rows ("nothing fails
+under the pending row"): every measured item passed, and the rows were removed. So the rank
+list change cleared the register pairing (7,417 of 7,419 next states proved, which the check
+passes, with all 622 outputs and the clocks and resets of 7,295 registers), the test-mode
+budgets meet sign-off's window, the capture crossing entry and the ``[[allow]]`` entries hold,
+and the clock pins at the M7 width left no DRC marker. The phase counter's delayed clock reaches
+its registers at 0.80 ns at SS in capture (0.12 ns on the root before), which cleared the
+capture port skew of ``scan_clk`` (442 ps before) and left the counter's setup at +422 ps
+(-392 ps before).
+
+The misses, each with its row in ``signoff/pending``:
+
+- ``slack`` (open): func SS setup -163.2 ps on 154 endpoints, all from ``u_core_reset_sync`` to
+  the write stage of ``u_lite_bridge`` (the net seen at global route); func hold -135.6 ps SS and
+  -138.6 ps FF on the AXI4-Lite crossings; shift hold -96.1 ps SS (-616 ps on the third pass);
+  capture setup -2.674 ns SS on 5,409 endpoints, where ``scan_en`` reaches the scan enables
+  through a chain of about 25 placement buffers in series (``place13677`` to ``place13655`` and
+  on), each BUFx5 driving about 50 loads and the next buffer; capture hold -118.1 ps SS.
+- ``electrical`` (open): 192 pins over the slew limit at SS (worst ``u_axil/_2498_/A2`` at
+  0.861 ns), and 12 scan ports that meet logic without a buffer.
+- ``clocks`` (open): func port skew 47.9 ps at SS against 45.2 ps (55 registers, the ingest data
+  registers at up to 0.561 ns against a mean of 0.513 ns).
+- ``ir`` (failed): VSS 1.46% passes with the centred bump columns; VDD reads 1.95% (13.7 mV)
+  against 1.7% at the clock hub (``clkbuf_1_0_0_domain_clk[0]``), where the third pass read
+  1.667% at ``u_panel1``. The VDD bumps did not move, so the change is in the layout under the
+  hub; not traced.
+- ``structure`` (open): four placement buffers with undriven inputs (``place12835`` and three
+  more), new in this pass, not traced.
+- ``routing`` (open): 10 end-of-line keep-outs on M5 on the same five ingest broadcast nets and
+  one M4 spacing at ``u_panel3``.
+- ``levels`` (failed): the partition's report predates the change to ``rtl/bse_rank.v``, which
+  the partition's design list names although the file is not in its netlist.
+- ``record`` (failed): the recorded figures are the third pass's (cell area, wire length and both
+  slacks moved beyond their tolerances); no recording run was made.
+- ``goals`` (open): ``bench_cycles`` 2,347 against the locked 1,400.
+
+Figures line of the run::
+
+    bench_cycles=2347 bench_stall_cycles=4888 synth_cells=36939 die_area_um2=1.3235e+05
+    core_area_um2=1.3078e+05 cell_area_um2=6138.5 wire_length_um=6.7169e+05 power_mw=114.18
+    period_ns=0.9042 setup_slack_ns=-2.6738 hold_slack_ns=-0.13858 timed_endpoints=76184
+
+Own checks on the fourth pass's final databases, by the same targets:
+
+=======================  ===================================================  ======
+Check                    Figure                                               Result
+=======================  ===================================================  ======
+four_state_reset         no unknown control output after either reset         pass
+scan_shift               40 of 40 chains shifted (7,260 top scan flops)       pass
+bist_gate                23 of 23 SRAMs exercised, no error                   pass
+slvt_share               top 0.342% of 41,544 cells                           pass
+hold_buffer_share        top 4.628% of cell area (3,897 hold buffers)         pass
+shift_ir                 top worst 0.909% against 1.7%                        pass
+flat_timing              func SS setup -233 ps, hold -136 ps SS, -139 ps FF;  miss
+                         shift hold -97 ps SS; capture setup -2,755 ps SS
+top_own_utilization      21.0% against 52%                                    miss
+=======================  ===================================================  ======
+
 Layout
 ------
 
 .. image:: bse_top_final.png
 
-The routed top from its final DEF (partitions as their abstracts): the downlink and ingest
-crossings run straight down over both columns on M7, the spine and channel cross in the middle,
-and the strip with the top's SRAMs and logic lies to the east.
+The routed top of the fourth pass from its final DEF (partitions as their abstracts): the
+downlink and ingest crossings run straight down over both columns on M7, the spine and channel
+cross in the middle, and the strip with the top's SRAMs and logic lies to the east.
