@@ -132,6 +132,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 640
      - 11
      - 6,265
+   * - ``top_route`` 4
+     - be77441
+     - final, GDS (no ECO)
+     - -163.2
+     - -12,770
+     - -138.6
+     - 481
+     - 13
+     - 6,139
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -146,3 +155,4 @@ tree), so its slack leaves out paths inside the partitions.
 ``top_route`` 2 gives the global-route slack (CUGR parasitics). ``top_route`` 3 gives sign-off's
 func slack on the final database (whole top run, ``signoff_top_whole.rst``), its overflow at
 global route, the router's count after twenty rounds and the flow's final cell area.
+``top_route`` 4 gives the same for the fourth pass (eight rounds of detailed routing).
