@@ -11,8 +11,8 @@ one hardened partition, `bse_panel`, with 23 SRAMs.
 
 The picture shows `bse_panel` after placement (run `fine4_place`): the five 256x128 SRAMs stand as
 two facing pairs and a single against the south edge, and the logic fills the north band and the
-side that faces the spine. The routed top of the third pass (partitions drawn as their abstracts, the
-straight M7 crossings over both columns, the strip with the top's SRAMs to the east) is in
+side that faces the spine. The routed top of the fourth pass (partitions drawn as their abstracts,
+the straight M7 crossings over both columns, the strip with the top's SRAMs to the east) is in
 [runs/bse_top_final.png](runs/bse_top_final.png).
 
 The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
@@ -23,29 +23,35 @@ The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are speci
 
 The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` gave SIGNOFF PASS
 (28 checks passed, 6 not applicable) at commit 0f61065, on the routed database of run
-`fine4_route` and the RTL as frozen below. The top, and so the design, is not signed off. Its
-third pass (flow b0e462c, run records [top_route](runs/top_route.rst) and
-[signoff_top_whole](runs/signoff_top_whole.rst)) reached GDS: the downlink pins on the M7 track
-grid and the stream data pins spread in the partition's pin order took global routing to 640
-tracks of overflow and detailed routing to 11 violations after twenty rounds, all at partition
-pins. The first whole sign-off run of the top, on that GDS with no repair on the routed database,
-gave SIGNOFF FAIL: 8 checks passed; gatesim, equiv, placement, macros, grid, antenna, power, LVS,
-corners, parasitics and levels failed only on pending rows that no longer had a miss (removed
-since); the misses are timing (func SS setup -128.6 ps on one net, func hold -113 ps on the
-AXI4-Lite crossings, shift hold -616 ps), slew, clock port skew, the SDC's shift budgets, VSS drop
-2.52% against 1.7%, four DRC markers on the clock pins, the 11 routing markers, unlisted
-constant outputs and capture-mode crossings, and 173 registers whose next states differ from the
-RTL. A repeat with those rows removed and `--record` (figures in
-[runs/signoff.csv](runs/signoff.csv)) gave 18 checks passed and 11 open, each open item listed in
-[signoff/pending](signoff/pending) with its figure.
+`fine4_route`. The RTL has changed since in `rtl/bse_rank.v` only, a top-level module that the
+partition's netlist does not hold; the partition's bench, coverage and mutants passed again on
+it (`make bench-panel`, commit be77441), but its whole run was not repeated, so the top's
+`levels` check reads the partition's report as stale.
+
+The top, and so the design, is not signed off. Its fourth pass (flow aa7de6a, RTL be77441, run
+records [top_route](runs/top_route.rst) and [signoff_top_whole](runs/signoff_top_whole.rst))
+reached GDS with 481 tracks of global-route overflow and 13 router violations after eight rounds,
+and went to sign-off without repair on the routed database (`TOP_ECO=0`). The whole sign-off run
+on it gave SIGNOFF FAIL with 17 checks passed; `rtl`, `crossings`, `drc` and `sdc` failed only on
+pending rows that no longer had a miss (removed since), and `ir`, `levels` and `record` failed on
+misses that now have rows. The open misses are timing (func SS setup -163.2 ps on one reset
+fanout net, func hold -138.6 ps on the AXI4-Lite crossings, shift hold -96.1 ps, capture setup
+-2.674 ns through a serial chain of buffers on `scan_en`), slew (192 pins), func clock port skew
+(47.9 ps against 45.2 ps), VDD drop 1.95% at the clock hub, 11 routing markers at partition pins,
+four undriven buffer inputs and the locked latency limit, each with its figure in
+[signoff/pending](signoff/pending). The figures in [runs/signoff.csv](runs/signoff.csv) are the
+third pass's recording run.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
 ### RTL freeze and outline
 
-The RTL is frozen at commit 0f61065 (`rtl/` as of that commit). The last change made the result
-stream take `m_axis_tready` only at a select register ([runs/top_cts.rst](runs/top_cts.rst)).
+The RTL is frozen at commit be77441 (`rtl/` as of that commit). The last change holds the rank
+list as one register set per entry, because synthesis had mapped its arrays as memories and named
+their flops by word offset, which sign-off's `rtl` check could not pair (173 registers); the one
+before made the result stream take `m_axis_tready` only at a select register
+([runs/top_cts.rst](runs/top_cts.rst)).
 The outline is 398.52 um by 332.10 um (132,348 um2, 1.2:1) with the partition side P = 149.85 um,
 an 11.88 um channel and an 11.988 um spine. The partition reads 54.07% routed, with its clock
 tree and repair. The top's own area, the core less the four partitions, is 40,955 um2, and its
@@ -89,6 +95,16 @@ Each figure names its run and commit.
 | Top SLVT share, hold buffers, full-toggle shift IR | 25%, 8%, 1.7% | 0.394%, 5.613%, 0.904% | own checks on the final top, b0e462c |
 | Scan shift (40 chains), BIST gate (23 SRAMs), shift-phase spacing on the final netlists | pass, 0.8 ns | 40 of 40, 23 of 23, 4.712 ns | own checks on the final top, b0e462c |
 | Flat timing, final netlists and SPEF | 0 | func SS setup -229 ps, hold -113 ps; shift hold -616 ps SS | `check-flat_timing`, b0e462c |
+| Top, func, CUGR global route, fourth pass | setup 0 at SS, hold 0 | -203.8 ps SS setup (one reset fanout net), -133.2 ps FF hold, 481 tracks over | `top_route` fourth pass, aa7de6a |
+| Top detailed routing, fourth pass | 0 violations | 13 after 8 rounds (11 at partition pins, 2 at the `scan_clk` pin) | `top_route` fourth pass, aa7de6a |
+| Top, every mode, SS setup and FF hold (extracted, no ECO), fourth pass | 0 | func -163.2 ps setup, -138.6 ps hold; shift hold -85.4 ps FF (-96.1 ps SS); capture setup -2,674 ps SS | whole top run, aa7de6a |
+| Top static IR at workload power, fourth pass | 1.7% | 1.95% (VDD, clock hub), 1.46% (VSS) | whole top run, aa7de6a, bumps 937db73 |
+| Top power, sustained workload, fourth pass | none | 114.18 mW | whole top run, aa7de6a |
+| Top DRC, LVS (traced), `rtl` register pairing, fourth pass | clean | no DRC marker; LVS and `rtl` passed | whole top run, aa7de6a |
+| Top SLVT share, hold buffers, full-toggle shift IR, fourth pass | 25%, 8%, 1.7% | 0.342%, 4.628%, 0.909% | own checks on the final top, aa7de6a |
+| Scan shift, BIST gate, fourth pass | pass | 40 of 40 chains, 23 of 23 SRAMs | own checks on the final top, aa7de6a |
+| Flat timing, fourth pass | 0 | func SS setup -233 ps, hold -139 ps FF; shift hold -97 ps SS; capture setup -2,755 ps SS | `check-flat_timing`, aa7de6a |
+| Top own-area utilization, fourth pass | 52% | 21.0% | `check-top_own_utilization`, aa7de6a |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -107,46 +123,47 @@ safe side.
 
 - Specification, reference model, full RTL of both levels and the testbench, with the partition
   tested where it stands (`dut.u_panel0` to `u_panel3`), coverage and mutants in CI.
-- Constraints for `func`, `bist`, `shift` and `capture` at both levels.
+- Constraints for `func`, `bist`, `shift` and `capture` at both levels; the top's test-mode port
+  budgets count from the mean arrival of the registers that take them, which sign-off's `sdc`
+  check passes (fourth pass).
 - The partition: whole sign-off run passed, views written from its routed database one corner a
   session, without a driving cell on the clock.
 - Own checks written and each seen failing on a spoiled input: four-state reset, SLVT and
   hold-buffer shares, utilization, outline and channels, full-toggle shift IR, flat timing,
   shift-phase spacing, scan shift through 40 chains and BIST of 23 SRAMs on gate netlists.
-- The top to GDS (third pass) and its first whole sign-off run: gate simulation, equivalence,
-  placement, macros, grid, antenna, power, LVS (traced), corners, parasitics and levels pass
-  there, with the design, size, bench, coverage, mutants, constrained and exceptions checks.
-- Own checks passing on the final top: four-state reset, scan shift (40 of 40 chains), BIST gate
-  (23 SRAMs), SLVT share (0.394%), hold-buffer share (5.613%), full-toggle shift IR (0.904%) and
-  shift-phase spacing (4.712 ns at SS).
+- The top to GDS (fourth pass) and its whole sign-off run, where gate simulation, equivalence,
+  the `rtl` register pairing, placement, macros, grid, power, LVS (traced), DRC, crossings, SDC,
+  corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
+  exceptions checks.
+- Own checks passing on the fourth pass's final top: four-state reset, scan shift (40 of 40
+  chains), BIST gate (23 SRAMs), SLVT share (0.342%), hold-buffer share (4.628%) and full-toggle
+  shift IR (0.909%).
 
 ### Open
 
-- Repair on the routed top: the ECO stage (`top-eco`, `flow/bse_top/eco.tcl`) is written and was
-  tried on the partition, but the third pass went to GDS with `TOP_ECO=0`. The sign-off misses it
-  is meant for: func SS setup -128.6 ps on one ingest broadcast net, func hold -113 ps SS and
-  -110 ps FF on the AXI4-Lite crossings, shift hold -616 ps SS on 983 endpoints, capture setup
-  -392 ps SS (`scan_en` to `u_shift_phase`), 125 pins over the slew limit at SS. Read back into a
-  new session, the partition's clean routing showed 123 spacing markers at clock-net pins that
-  four rounds did not clear ([top_route](runs/top_route.rst)); whether they stand in the layout
-  was not judged.
-- Clock port skew: func 55.5 ps against 45.2 ps at the ingest data registers; capture `scan_clk`
-  442 ps against 250 ps at `u_shift_phase`.
-- The SDC's shift-mode port budgets fall outside sign-off's window (inputs -0.121 to 1.879 ns,
-  outputs 0.121 to 2.121 ns against the mean clock arrival).
-- Top static IR: VSS 2.52% against 1.7% at the south-east strip SRAM.
-- DRC: the `core_clk` and `scan_clk` pins were drawn 64 nm wide, which M7.W.3 forbids (4 markers).
-  `pins.tcl` now draws them at the M7 width on a track (commit after the run, placement not yet
-  rerun).
-- Routing: 11 router markers at partition pins (10 end-of-line keep-outs on M5 at the south
-  partitions' north edge, one M6 short over `u_panel0`), the same nets in two passes.
-- Sign-off's `structure` wants the 10 constant result bits and the 4 unread address bits listed
-  with reasons, and `crossings` an entry for the partitions' `scan_out` in capture mode.
-- Sign-off's `rtl` check: 173 of 7,419 registers' next states differ from the RTL and 43 netlist
-  registers have no partner (`u_core.u_fine.u_rank` first), while netlist-to-synthesis
-  equivalence passed; not traced yet.
-- Flat timing across the hierarchy fails with the same misses (func SS setup -229 ps).
-- The top's own-area utilization (R17): 21.3% on the final database against 52%, which no
+- Repair on the routed top. The ECO stage (`top-eco`, `flow/bse_top/eco.tcl`) now runs hold
+  sessions in shift and capture and then the functional sessions at SS and FF. Tried on the third
+  pass's routed database, its repairs met their targets in their own extraction (shift and
+  capture hold +20.1 ps, func setup +17.7 ps after 14 resized cells, func hold +5.0 ps at both
+  corners, 1,500 cells added in all), but the detailed router's round over the whole die took 25
+  minutes for 30% and was stopped, so no repaired database exists; the fourth pass went to GDS
+  with `TOP_ECO=0`. A router run limited to the changed nets' area is the next step.
+- Timing misses of the fourth pass without repair: func SS setup -163.2 ps (the reset fanout to
+  `u_lite_bridge`), func hold -138.6 ps FF (AXI4-Lite crossings), shift hold -96.1 ps SS, capture
+  hold -118.1 ps SS, and capture setup -2.674 ns SS: the placer's repair buffered `scan_en` as a
+  serial chain of about 25 buffers, which needs a buffer tree before placement ends.
+- Slew: 192 pins over 0.32 ns at SS; 12 scan ports without a buffer.
+- Clock port skew in func: 47.9 ps against 45.2 ps at the ingest data registers.
+- Top static IR: VDD 1.95% against 1.7% at the clock hub (third pass 1.667%); VSS passes at 1.46%
+  since the bump columns are centred on the die.
+- Routing: 10 end-of-line keep-outs on M5 on the same five ingest broadcast nets at the south
+  partitions' pins in every pass, one M4 spacing at `u_panel3`, and two M7 spacings between the
+  `scan_clk` pin and AXI4-Lite data pins that the pin placer put on the next tracks.
+- Sign-off's `structure`: four placement buffers with undriven inputs, new in the fourth pass.
+- The partition's whole run predates the rank list change (`levels`), and `runs/signoff.csv`
+  holds the third pass's figures (`record`).
+- Flat timing across the hierarchy fails with the same misses.
+- The top's own-area utilization (R17): 21.0% on the final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
@@ -177,8 +194,8 @@ It runs `make ci`: the model's test inputs are regenerated and compared, `signof
 lock,design,bench,coverage,mutants` on each level, the four-state reset check (and the check seen
 failing on a spoiled copy), the partition's flow through placement with its floorplan check (and
 that check seen failing), and `signoff run --early` on the placed partition and on the top's
-synthesized netlist. From a clean clone with an empty `HOME` it took 17 minutes 16 seconds on 15
-cores, beside a running flow (commit 86cd3f6).
+synthesized netlist. From a clean clone with an empty `HOME` it took 20 minutes 21 seconds on 15
+cores, beside a running flow (commit 937db73).
 
 ## Building
 
@@ -188,7 +205,7 @@ cores, beside a running flow (commit 86cd3f6).
     make top-place            # top through placement, on those views
     make top-final            # top clock tree, routing, ECO on the routed database, fill and GDS
                               # (TOP_ECO=0 passes the routed database on unrepaired, as the
-                              # third pass did)
+                              # third and fourth passes did)
     make top-bumps            # signoff/bse_top.bumps.toml from the top's grid
     make panel-count          # cell count of the partition at both sizes
     make own-checks           # the own checks in checks/, each on the final databases
