@@ -168,7 +168,8 @@ under the pending row"): every measured item passed, and the rows were removed. 
 list change cleared the register pairing (7,417 of 7,419 next states proved, which the check
 passes, with all 622 outputs and the clocks and resets of 7,295 registers), the test-mode
 budgets meet sign-off's window, the capture crossing entry and the ``[[allow]]`` entries hold,
-and the clock pins at the M7 width left no DRC marker. The phase counter's delayed clock reaches
+and the clock pins at the M7 width left no judged DRC marker (the deck ran on 272 of 1,360
+windows, and 149,944 markers in 17 rules that stock blocks break too were not judged). The phase counter's delayed clock reaches
 its registers at 0.80 ns at SS in capture (0.12 ns on the root before), which cleared the
 capture port skew of ``scan_clk`` (442 ps before) and left the counter's setup at +422 ps
 (-392 ps before).

@@ -100,7 +100,7 @@ Each figure names its run and commit.
 | Top, every mode, SS setup and FF hold (extracted, no ECO), fourth pass | 0 | func -163.2 ps setup, -138.6 ps hold; shift hold -85.4 ps FF (-96.1 ps SS); capture setup -2,674 ps SS | whole top run, aa7de6a |
 | Top static IR at workload power, fourth pass | 1.7% | 1.95% (VDD, clock hub), 1.46% (VSS) | whole top run, aa7de6a, bumps 937db73 |
 | Top power, sustained workload, fourth pass | none | 114.18 mW | whole top run, aa7de6a |
-| Top DRC, LVS (traced), `rtl` register pairing, fourth pass | clean | no DRC marker; LVS and `rtl` passed | whole top run, aa7de6a |
+| Top DRC, LVS (traced), `rtl` register pairing, fourth pass | clean | DRC passed (deck on 272 of 1,360 windows; 149,944 markers in 17 rules that stock blocks break too not judged); LVS and `rtl` passed | whole top run, aa7de6a |
 | Top SLVT share, hold buffers, full-toggle shift IR, fourth pass | 25%, 8%, 1.7% | 0.342%, 4.628%, 0.909% | own checks on the final top, aa7de6a |
 | Scan shift, BIST gate, fourth pass | pass | 40 of 40 chains, 23 of 23 SRAMs | own checks on the final top, aa7de6a |
 | Flat timing, fourth pass | 0 | func SS setup -233 ps, hold -139 ps FF; shift hold -97 ps SS; capture setup -2,755 ps SS | `check-flat_timing`, aa7de6a |
