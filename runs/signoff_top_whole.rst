@@ -217,6 +217,7 @@ bist_gate                23 of 23 SRAMs exercised, no error                   pa
 slvt_share               top 0.342% of 41,544 cells                           pass
 hold_buffer_share        top 4.628% of cell area (3,897 hold buffers)         pass
 shift_ir                 top worst 0.909% against 1.7%                        pass
+shift_phase_spacing      phases 4.737 ns apart at SS, 4.827 ns at FF          pass
 flat_timing              func SS setup -233 ps, hold -136 ps SS, -139 ps FF;  miss
                          shift hold -97 ps SS; capture setup -2,755 ps SS
 top_own_utilization      21.0% against 52%                                    miss

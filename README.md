@@ -102,7 +102,7 @@ Each figure names its run and commit.
 | Top power, sustained workload, fourth pass | none | 114.18 mW | whole top run, aa7de6a |
 | Top DRC, LVS (traced), `rtl` register pairing, fourth pass | clean | DRC passed (deck on 272 of 1,360 windows; 149,944 markers in 17 rules that stock blocks break too not judged); LVS and `rtl` passed | whole top run, aa7de6a |
 | Top SLVT share, hold buffers, full-toggle shift IR, fourth pass | 25%, 8%, 1.7% | 0.342%, 4.628%, 0.909% | own checks on the final top, aa7de6a |
-| Scan shift, BIST gate, fourth pass | pass | 40 of 40 chains, 23 of 23 SRAMs | own checks on the final top, aa7de6a |
+| Scan shift, BIST gate, shift-phase spacing, fourth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.737 ns | own checks on the final top, aa7de6a |
 | Flat timing, fourth pass | 0 | func SS setup -233 ps, hold -139 ps FF; shift hold -97 ps SS; capture setup -2,755 ps SS | `check-flat_timing`, aa7de6a |
 | Top own-area utilization, fourth pass | 52% | 21.0% | `check-top_own_utilization`, aa7de6a |
 
@@ -136,8 +136,8 @@ safe side.
   corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
   exceptions checks.
 - Own checks passing on the fourth pass's final top: four-state reset, scan shift (40 of 40
-  chains), BIST gate (23 SRAMs), SLVT share (0.342%), hold-buffer share (4.628%) and full-toggle
-  shift IR (0.909%).
+  chains), BIST gate (23 SRAMs), SLVT share (0.342%), hold-buffer share (4.628%), full-toggle
+  shift IR (0.909%) and shift-phase spacing (4.737 ns at SS).
 
 ### Open
 
