@@ -107,8 +107,12 @@ PANEL_REPORT := $(FLOW_BUILD)/bse_panel/reports
 PANEL_COMMON := flow/bse_panel/config.mk constraints/bse_panel.sdc \
                 constraints/bse_panel_flow.sdc flow/setup.tcl flow/strict_sdc.tcl
 
-# Detailed routing is pinned to 8 threads, so that runs repeat
-ROUTE_CORES := 8
+# Detailed routing is pinned to 8 threads on the partition and 12 on the
+# top, so that runs repeat. The top's router peaked at 36.8 GB on 8
+# threads (third pass, 20 rounds); the machine has 47 GB, so nothing else
+# large runs beside it.
+ROUTE_CORES     := 8
+TOP_ROUTE_CORES := 12
 
 # $(call panel_report,STAGE,DATABASE,PARASITICS), slow and fast corners
 define panel_report
@@ -218,6 +222,7 @@ top-place: top-synth panel-views
 	  $(TOP_RESULTS)/1_synth.v $(TOP_COMMON) flow/bse_top/floorplan.tcl flow/bse_top/pins.tcl \
 	  flow/bse_top/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_constraints.tcl \
 	  flow/bse_top/place_finish.tcl flow/bse_top/bus_place.tcl flow/connect_supply.tcl \
+	  flow/bse_top/pre_resize.tcl flow/bse_top/test_nets.tcl \
 	  flow/check_supply.tcl \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-place-run
 
@@ -239,10 +244,35 @@ top-cts: top-place
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/cts \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_COMMON) \
 	  flow/bse_top/clock_hub.tcl flow/sram_clock_detach.tcl flow/bse_top/post_cts.tcl flow/post_cts.tcl flow/report_stage.tcl \
+	  flow/bse_top/eco.tcl flow/read_corner.tcl \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-cts-run
+
+# After the tree, one mode and corner a session repairs the placed design
+# with the placement's parasitics (flow/bse_top/eco.tcl, ECO_STEP = placed):
+# hold in shift and capture at the slow corner, then the flow constraints
+# at the slow corner (slew, capacitance, setup, hold) and the fast one
+# (hold). The tree step's multi-corner repair leaves hold on the AXI4-Lite
+# clocks to these sessions (constraints/bse_top.sdc). The router then routes
+# the repaired design once.
+# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN)
+define top_placed
+	mkdir -p $(TOP_LOGS)
+	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
+	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(3).lib" \
+	  ECO_STEP=placed ECO_CORNER=$(3) ECO_IN=$(4) ECO_OUT=$(5) ECO_SDC=constraints/bse_top_$(2).sdc \
+	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) \
+	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
+	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
+	grep -E 'FLW-113[0-9]' $(TOP_LOGS)/4_2_repair_$(1).log
+endef
 
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
+	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
+	$(call top_placed,shift,shift,slow,$(TOP_RESULTS)/4_1_cts_tree.odb,$(TOP_RESULTS)/4_2_repair_shift.odb,hold,20)
+	$(call top_placed,capture,capture,slow,$(TOP_RESULTS)/4_2_repair_shift.odb,$(TOP_RESULTS)/4_2_repair_capture.odb,hold,20)
+	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10)
+	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_cts.odb,hold,10)
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)
 
 top-grt: top-cts
@@ -262,7 +292,7 @@ top-route: top-grt
 # The detailed router's own result is kept as 5_2_route_drt.odb; the ECO
 # writes 5_2_route.odb from it, and fill follows.
 top-route-run:
-	$(call orfs,bse_top,do-5_2_route,$(ROUTE_CORES),$(FLOW_DONT_USE))
+	$(call orfs,bse_top,do-5_2_route,$(TOP_ROUTE_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 	cp -p $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
 

@@ -74,19 +74,32 @@ foreach domain {1 2 3 4} {
     if {[llength $sinks] != 1} {
         utl::error FLW 1111 "domain $domain clock drives [llength $sinks] pins, expected the partition's only"
     }
+    # The stages stand evenly along the way from the multiplexer to the
+    # partition's clock pin. Stacked at the multiplexer, the 24 BUFx24 of
+    # the four chains drew their current from a few um of rail, and the
+    # fourth pass read its worst VDD drop there (1.95% against 1.7%,
+    # runs/signoff_top_whole.rst).
     set loc [$mux getLocation]
+    set sink [lindex $sinks 0]
+    set pin_box [$sink getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set stages $::env(PANEL_CLOCK_STAGES)
     set feed $net
-    for {set stage 1} {$stage <= $::env(PANEL_CLOCK_STAGES)} {incr stage} {
+    for {set stage 1} {$stage <= $stages} {incr stage} {
         set buffer [odb::dbInst_create $block $clock_buffer hub_panel_clkbuf${domain}_$stage]
         set out [odb::dbNet_create $block hub_panel_clk${domain}_$stage]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $out
-        $buffer setLocation [lindex $loc 0] [expr {[lindex $loc 1] + round($stage * 0.54 * $dbu)}]
+        set fraction [expr {double($stage) / ($stages + 1)}]
+        $buffer setLocation [expr {round([lindex $loc 0] + ($pin_x - [lindex $loc 0]) * $fraction)}] \
+            [expr {round([lindex $loc 1] + ($pin_y - [lindex $loc 1]) * $fraction)}]
         $buffer setPlacementStatus PLACED
         set feed $out
     }
-    set sink [lindex $sinks 0]
+    utl::info FLW 1148 "domain $domain: $stages clock stages from the multiplexer to\
+        ([format %.1f [expr {$pin_x / double($dbu)}]], [format %.1f [expr {$pin_y / double($dbu)}]])"
     $sink disconnect
     $sink connect $feed
 }

@@ -122,8 +122,26 @@ export GPL_ROUTABILITY_DRIVEN        = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BLOCK_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_LIB)/check_constraints.tcl
-export PRE_RESIZE_TCL                = $(BLOCK_FLOW)/bus_place.tcl
+export PRE_RESIZE_TCL                = $(BLOCK_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(BLOCK_FLOW)/place_finish.tcl
+
+# The pin placer keeps 2 um either side of the clock pins free (spine_x =
+# 1.08 + 149.85 + 11.988 / 2 = 156.924 um, pins at spine_x -/+ 1 um,
+# pins.tcl). On the fourth pass it put s_axil_wdata[3] and [6] on the M7
+# tracks next to scan_clk, and the router left two M7 spacing violations
+# between them (runs/top_route.rst).
+export PLACE_PINS_ARGS = -exclude bottom:153.9-159.9
+
+# Scan enable tree, trees for the other nets over HIGH_FANOUT loads, and
+# scan port buffers (test_nets.tcl): scan_en's 5,400 loads in groups of 32,
+# each group's buffer and the buffers above it in groups of 8, three levels
+# under the port buffer.
+export SCAN_EN_LEAF_FANOUT   = 32
+export SCAN_EN_BRANCH_FANOUT = 8
+export SCAN_EN_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
+export SCAN_EN_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
+export HIGH_FANOUT           = 200
 export SKIP_REPORT_METRICS           = 1
 
 # ----------------------------------------------------------------------------

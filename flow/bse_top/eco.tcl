@@ -9,6 +9,10 @@
 #
 # ECO_STEP = extract extracts ECO_IN into ECO_SPEF and reports its slack,
 # in a session of its own; ECO_STEP = repair reads that SPEF and repairs.
+# ECO_STEP = placed repairs the database of the tree stage, before global
+# routing, with the placement's parasitic estimate (no SPEF, no router
+# report, no routing): the same sessions then leave the routed database
+# only what the routes change.
 # After extract_parasitics in the same session the detailed router reads
 # the routed wires wrongly: on the partition, with six nets to reroute,
 # its round 0 reached 361,470 violations after an extraction and 123
@@ -28,13 +32,24 @@
 # router's last report (ECO_DRC) names in a violation lose their wires as
 # well and are routed again the same way. When nothing needs repair and
 # the report names no net, the database is written unchanged.
-foreach name {ECO_STEP ECO_IN ECO_SPEF ECO_CORNER ECO_SDC MACRO_LIBS PLATFORM_DIR PROJECT_ROOT} {
+foreach name {ECO_STEP ECO_IN ECO_CORNER ECO_SDC MACRO_LIBS PLATFORM_DIR PROJECT_ROOT} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
     }
 }
-if {$::env(ECO_STEP) ni {extract repair}} {
-    error "eco.tcl: ECO_STEP is $::env(ECO_STEP), not extract or repair"
+if {$::env(ECO_STEP) ni {extract repair placed}} {
+    error "eco.tcl: ECO_STEP is $::env(ECO_STEP), not extract, repair or placed"
+}
+set placed_step [expr {$::env(ECO_STEP) eq "placed"}]
+if {!$placed_step && ![info exists ::env(ECO_SPEF)]} {
+    error "eco.tcl: ECO_SPEF is not set"
+}
+if {$placed_step} {
+    foreach name {ECO_OUT ECO_REPAIR ECO_HOLD_MARGIN} {
+        if {![info exists ::env($name)]} {
+            error "eco.tcl: $name is not set"
+        }
+    }
 }
 if {$::env(ECO_STEP) eq "repair"} {
     foreach name {ECO_OUT ECO_DRC ECO_ROUTE ECO_REPAIR ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
@@ -46,7 +61,7 @@ if {$::env(ECO_STEP) eq "repair"} {
 if {$::env(ECO_CORNER) ni {slow fast}} {
     error "eco.tcl: ECO_CORNER is $::env(ECO_CORNER), not slow or fast"
 }
-if {$::env(ECO_STEP) eq "repair" && $::env(ECO_REPAIR) ni {all hold}} {
+if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold}} {
     error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all or hold"
 }
 
@@ -74,10 +89,56 @@ if {$::env(ECO_STEP) eq "extract"} {
     slack_line "[file tail $::env(ECO_IN)], $::env(ECO_CORNER)"
     exit
 }
+set block [ord::get_db_block]
+if {$placed_step} {
+    estimate_parasitics -placement
+    slack_line "placed, $::env(ECO_CORNER)"
+    set repair_all [expr {$::env(ECO_REPAIR) eq "all"}]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    if {$repair_all} {
+        repair_design
+        repair_timing -setup -setup_margin 0
+    }
+    set hold_before [sta::worst_slack_cmd min]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        set hold_after [sta::worst_slack_cmd min]
+        utl::info FLW 1137 [format "hold pass %d: %.1f ps" $pass [expr {$hold_after * 1e12}]]
+        if {$hold_after * 1e12 >= $::env(ECO_HOLD_MARGIN) || $hold_after <= $hold_before} break
+        set hold_before $hold_after
+    }
+    # Only new and resized cells move
+    set locked {}
+    set kinds [dict create new 0 resized 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict incr kinds new
+        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+            dict incr kinds resized
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -placement
+    utl::info FLW 1138 "[dict get $kinds new] cells new, [dict get $kinds resized] resized"
+    slack_line "repaired, $::env(ECO_CORNER)"
+    write_db $::env(ECO_OUT)
+    exit
+}
 read_spef $::env(ECO_SPEF)
 
 # Nets named in the detailed router's violations
-set block [ord::get_db_block]
 set fh [open $::env(ECO_DRC)]
 set drc_text [read $fh]
 close $fh

@@ -1,0 +1,245 @@
+# ============================================================================
+# test_nets.tcl : bse_top buffer trees for high-fanout nets, scan port buffers
+# ============================================================================
+# Sourced before repair_design in placement (PRE_RESIZE_TCL, after
+# bus_place.tcl), on the globally placed design.
+#
+# Scan enable. The flow constraints leave scan_en's setup untimed (it
+# changes only while the clocks stand), so repair_design alone buffers its
+# 5,400 loads for slew and capacitance, and on the fourth pass it did so as
+# a chain of about 25 buffers in series, each driving some 50 loads and the
+# next buffer: capture setup read -2.674 ns at SS on 5,409 endpoints
+# (runs/signoff_top_whole.rst). Here the loads are split by recursive
+# bisection of their places into groups of at most SCAN_EN_LEAF_FANOUT,
+# each group gets a buffer at the load nearest to its centre, and the
+# buffers are grouped the same way by SCAN_EN_BRANCH_FANOUT until the port's
+# own net drives no more than that. The tree is log(n) deep, and
+# repair_design then sizes it.
+#
+# Scan ports. The chain ends of the top (scan_in and scan_out 32 to 39) are
+# connected after port buffering (scan_stitch.tcl), and sign-off found 12 of
+# them meeting logic with no buffer between on the fourth pass. Each such
+# port gets a buffer at its pin here.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach name {SCAN_EN_LEAF_FANOUT SCAN_EN_BRANCH_FANOUT SCAN_EN_LEAF_BUFFER SCAN_EN_BRANCH_BUFFER SCAN_PORT_BUFFER HIGH_FANOUT} {
+    if {![info exists ::env($name)]} {
+        utl::error FLW 1140 "test_nets.tcl: $name is not set"
+    }
+}
+proc test_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        utl::error FLW 1141 "test_nets.tcl: no cell $name"
+    }
+    return $master
+}
+set leaf_master   [test_master $::env(SCAN_EN_LEAF_BUFFER)]
+set branch_master [test_master $::env(SCAN_EN_BRANCH_BUFFER)]
+set port_master   [test_master $::env(SCAN_PORT_BUFFER)]
+
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc net_driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Groups of at most limit items {x y iterm}: each cut goes across the
+# longer side of the items' box, at the count that keeps whole groups on
+# both sides
+proc split_groups {items limit} {
+    set count [llength $items]
+    if {$count <= $limit} {
+        return [list $items]
+    }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 0]
+        lappend ys [lindex $item 1]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set key [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $key $items]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                   [split_groups [lrange $sorted $cut end] $limit]]
+}
+
+# Buffers a net's loads as a tree: groups of at most leaf_fanout loads,
+# each with a buffer at the standard-cell load nearest its centre (which
+# stands in a row, so legalization keeps the buffer close and never over a
+# macro), then the buffers in groups of branch_fanout until the root drives
+# no more than that
+proc build_tree {root prefix leaf_fanout branch_fanout leaf_master branch_master} {
+    set block [ord::get_db_block]
+    set items {}
+    foreach iterm [net_loads $root] {
+        lappend items [list {*}[iterm_xy $iterm] $iterm]
+    }
+    set loads [llength $items]
+    set level 0
+    while {$level == 0 || [llength $items] > $branch_fanout} {
+        if {$level == 0} {
+            set limit  $leaf_fanout
+            set master $leaf_master
+        } else {
+            set limit  $branch_fanout
+            set master $branch_master
+        }
+        set next {}
+        set index 0
+        foreach group [split_groups $items $limit] {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 0]}]
+                set sum_y [expr {$sum_y + [lindex $item 1]}]
+            }
+            set centre_x [expr {$sum_x / [llength $group]}]
+            set centre_y [expr {$sum_y / [llength $group]}]
+            set best 1e30
+            set at_x $centre_x
+            set at_y $centre_y
+            foreach item $group {
+                if {[[[[lindex $item 2] getInst] getMaster] getType] eq "BLOCK"} continue
+                set distance [expr {abs([lindex $item 0] - $centre_x) + abs([lindex $item 1] - $centre_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    lassign $item at_x at_y
+                }
+            }
+            set name "${prefix}_${level}_$index"
+            set buffer [odb::dbInst_create $block $master $name]
+            set out    [odb::dbNet_create $block "${name}_net"]
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm Y] connect $out
+            $buffer setLocation [expr {$at_x - [$master getWidth] / 2}] [expr {$at_y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            lappend next [list $at_x $at_y [$buffer findITerm A]]
+            incr index
+        }
+        set items $next
+        incr level
+    }
+    utl::info FLW 1144 "[$root getName]: $loads loads under $level levels of buffers ($prefix), [llength $items] on the root"
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+set port [$block findBTerm scan_en]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 1142 "test_nets.tcl: port scan_en has no net"
+}
+# Past the port buffer, if port buffering gave it one
+set root [$port getNet]
+set loads [net_loads $root]
+if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set root [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+}
+build_tree $root scan_en_tree $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
+
+# ----------------------------------------------------------------------------
+# Other high-fanout signal nets
+# ----------------------------------------------------------------------------
+# The same holds for every signal net with more than HIGH_FANOUT loads: on
+# the fourth pass the synchronized core reset reached the AXI4-Lite write
+# stage through a BUFx3 driving 38 loads and a long wire (func setup
+# -163 ps at sign-off). Clock nets, and nets into any clock pin, stay as
+# they are for the tree builder.
+set trees 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+    if {[string match scan_en_tree_* [$net getName]]} continue
+    set loads [net_loads $net]
+    if {[llength $loads] <= $::env(HIGH_FANOUT)} continue
+    set driver [net_driver_iterm $net]
+    if {$driver eq "" && [llength [$net getBTerms]] == 0} continue
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set clock 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clock 1
+            break
+        }
+    }
+    if {$clock} continue
+    build_tree $net fanout_tree_$trees $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
+    incr trees
+}
+utl::info FLW 1145 "$trees other nets over $::env(HIGH_FANOUT) loads buffered as trees"
+
+# ----------------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------------
+set added 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]] pin_x pin_y
+    # Kept inside the core; legalization moves the buffer to the nearest row
+    set core [$block getCoreArea]
+    set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [net_loads $net]
+        if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} continue
+        if {[llength $loads] == 0} continue
+        set buffer [odb::dbInst_create $block $port_master "scan_port_buf_[string map {[ _ ] {}} $name]"]
+        set out    [odb::dbNet_create $block "[$buffer getName]_net"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+    } else {
+        set driver [net_driver_iterm $net]
+        if {$driver ne "" && [is_buffer [$driver getInst]] && [llength [net_loads $net]] == 0} continue
+        set buffer [odb::dbInst_create $block $port_master "scan_port_buf_[string map {[ _ ] {}} $name]"]
+        set out    [odb::dbNet_create $block "[$buffer getName]_net"]
+        $bterm disconnect
+        $bterm connect $out
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr added
+    utl::info FLW 1146 "$name: buffer [$buffer getName] at the pin"
+}
+utl::info FLW 1147 "$added scan port buffers added"
