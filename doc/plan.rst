@@ -284,9 +284,10 @@ only their own pulse in shift. The four partition clock pins are equidistant fro
 ``lite_clk`` divider is a clock gate on the domain-0 branch, enabled every second cycle, so both
 domains come from one tree and their crossing is synchronous.
 
-Each partition clock pin is driven from its multiplexer through a chain of six BUFx24 at the hub,
-since the tree builder skips a net with one sink, and the top's own tree is built without latency
-balancing. The chain brings the pins to about 400 ps at SS, so that the partitions' registers
+Each partition clock pin is driven from its multiplexer through a chain of six BUFx24, since the
+tree builder skips a net with one sink, and the top's own tree is built without latency balancing.
+From the fifth pass the six stand evenly along the way from the multiplexer to the pin rather than
+stacked at the hub, where their current had made the worst VDD drop of the fourth pass. The chain brings the pins to about 400 ps at SS, so that the partitions' registers
 (285 ps inside) sit about 75 ps after the top's median register (614 ps). The three
 clock gates of domain 0 (``lite_clk``, the combiner ring and the result buffer) are moved up the
 built tree until their registers end level with the ungated ones, and the top's SRAMs are clocked
@@ -334,6 +335,12 @@ pin. Flops are swapped to scan flops after the floorplan and stitched by locatio
 No chain ends on a synchronizer's first stage, the shift-phase counter is in no chain, and scan
 outputs are 0 outside test mode. Each partition has a March C- engine for its five SRAMs and the
 top one for its three, started and read through AXI4-Lite.
+
+At the top, ``scan_en`` reaches about 5,400 scan enables through a buffer tree built after global
+placement: groups of at most 32 loads by recursive bisection of their places, a buffer at each
+group, and those buffers grouped by eight until the port buffer drives no more than eight. Every
+other signal net of more than 200 loads gets the same tree, and each top-level scan port has a
+buffer at its pin (``flow/bse_top/test_nets.tcl``).
 
 13 RTL freeze and outline
 =========================

@@ -92,6 +92,63 @@ proc split_groups {items limit} {
                    [split_groups [lrange $sorted $cut end] $limit]]
 }
 
+# Buffers that the placer and port buffering put on a net (timing-driven
+# global placement keeps its repair_design buffers), named by their stem.
+# The ingest column drivers of bus_place.tcl and the output port buffers are
+# kept.
+proc is_placer_buffer {inst} {
+    if {![is_buffer $inst]} {
+        return 0
+    }
+    set tail [lindex [split [$inst getName] /] end]
+    return [regexp {^(place|wire|rebuffer|split|load_slew|max_length|input)[0-9]+$} $tail]
+}
+
+# Loads of a net counted through its placer buffers, and whether a clock
+# pin is among them
+proc flat_loads {net clock_var} {
+    upvar $clock_var clock
+    set count 0
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set out [$inst getFirstOutput]
+        if {[is_placer_buffer $inst] && $out ne "NULL" && [$out getNet] ne "NULL" &&
+            [llength [[$out getNet] getBTerms]] == 0} {
+            incr count [flat_loads [$out getNet] clock]
+        } else {
+            incr count
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+    }
+    return $count
+}
+
+# Takes the placer buffers off a net, their loads onto the net itself
+proc flatten_buffers {root} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach iterm [net_loads $root] {
+            set inst [$iterm getInst]
+            if {![is_placer_buffer $inst]} continue
+            set out [[$inst getFirstOutput] getNet]
+            if {$out eq "NULL" || [llength [$out getBTerms]] > 0} continue
+            foreach load [net_loads $out] {
+                $load disconnect
+                $load connect $root
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
 # Buffers a net's loads as a tree: groups of at most leaf_fanout loads,
 # each with a buffer at the standard-cell load nearest its centre (which
 # stands in a row, so legalization keeps the buffer close and never over a
@@ -163,12 +220,10 @@ set port [$block findBTerm scan_en]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     utl::error FLW 1142 "test_nets.tcl: port scan_en has no net"
 }
-# Past the port buffer, if port buffering gave it one
+# From the port: the port buffer and the placer's buffers go, and the tree
+# starts at the port's own net
 set root [$port getNet]
-set loads [net_loads $root]
-if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set root [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
-}
+utl::info FLW 1149 "scan enable: [flatten_buffers $root] placer buffers taken off"
 build_tree $root scan_en_tree $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
 
 # ----------------------------------------------------------------------------
@@ -183,19 +238,21 @@ set trees 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
     if {[string match scan_en_tree_* [$net getName]]} continue
-    set loads [net_loads $net]
-    if {[llength $loads] <= $::env(HIGH_FANOUT)} continue
+    if {[llength [net_loads $net]] == 0} continue
     set driver [net_driver_iterm $net]
     if {$driver eq "" && [llength [$net getBTerms]] == 0} continue
     if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    # A net inside a placer buffer tree is counted from the tree's root
+    if {$driver ne "" && [is_placer_buffer [$driver getInst]]} continue
     set clock 0
-    foreach iterm $loads {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set clock 1
-            break
-        }
+    set count [flat_loads $net clock]
+    if {$count <= $::env(HIGH_FANOUT)} continue
+    if {$clock} {
+        utl::info FLW 1150 "[$net getName]: $count loads with a clock pin among them, left to the tree builder"
+        continue
     }
-    if {$clock} continue
+    set removed [flatten_buffers $net]
+    utl::info FLW 1149 "[$net getName]: $removed placer buffers taken off"
     build_tree $net fanout_tree_$trees $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
     incr trees
 }
