@@ -31,3 +31,21 @@ The repeat at commit 729b186 gave::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Rebuilt partition, RTL be77441
+------------------------------
+
+The build folder was lost with its machine, and ``make -f flow.mk panel-views`` rebuilt the
+partition from the committed files (synthesis to GDS and the three views, 70 minutes). The whole
+run was repeated on that build at commit 55223d0, whose partition files equal those of RTL freeze
+be77441, so that the top's ``levels`` check reads a partition report made after the change to
+``rtl/bse_rank.v``: ``signoff run signoff/bse_panel.toml -j 6`` (27 minutes, beside the top's
+placement). The tool's verdict::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure lies within the recorded ones (``record`` passed without recording): 33,978 placed
+cells, 4,339.3 um2 of cell area, 228,788 um of wire, no router or DRC violation, 19.89 mW,
+0.659% static drop, setup slack +13.2 ps at SS and hold +5.4 ps at FF in ``func``. The notes are
+those listed above.

@@ -235,6 +235,7 @@ build_tree $root scan_en_tree $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_
 # -163 ps at sign-off). Clock nets, and nets into any clock pin, stay as
 # they are for the tree builder.
 set trees 0
+set roots {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
     if {[string match scan_en_tree_* [$net getName]]} continue
@@ -251,6 +252,12 @@ foreach net [$block getNets] {
         utl::info FLW 1150 "[$net getName]: $count loads with a clock pin among them, left to the tree builder"
         continue
     }
+    lappend roots [$net getName]
+}
+# Nets are taken off and made only now, since the loop above holds every
+# net of the block
+foreach name $roots {
+    set net [$block findNet $name]
     set removed [flatten_buffers $net]
     utl::info FLW 1149 "[$net getName]: $removed placer buffers taken off"
     build_tree $net fanout_tree_$trees $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
