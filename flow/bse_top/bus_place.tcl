@@ -304,22 +304,40 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         odb::dbNet_destroy $gated
     }
 }
-set removed 0
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
-            odb::dbInst_destroy $inst
-            if {$out ne "NULL"} {
-                odb::dbNet_destroy $out
+# A buffer goes with its output net, and its input net too once nothing
+# else is on it
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+                set in [[$inst findITerm A] getNet]
+                odb::dbInst_destroy $inst
+                if {$out ne "NULL"} {
+                    odb::dbNet_destroy $out
+                }
+                if {$in ne "NULL" && [llength [$in getITerms]] == 0 && [llength [$in getBTerms]] == 0} {
+                    odb::dbNet_destroy $in
+                }
+                incr removed
+                set again 1
             }
-            incr removed
-            set again 1
         }
     }
+    return $removed
 }
+set removed [remove_unloaded_buffers]
 utl::info FLW 1115 "scan chains cut at $cut scan inputs, $removed unloaded buffers removed"
 source $::env(FLOW_LIB)/scan_stitch.tcl
+
+# Where the placer had put two or more buffers between a scan-out gate and
+# its port, the gate and the first buffer went above and scan_stitch.tcl
+# took the last one off the port, and the ones between were left with
+# neither driver nor load (four on the fourth pass, which sign-off's
+# structure check found undriven).
+utl::info FLW 1151 "[remove_unloaded_buffers] buffers left without a load after stitching removed"
