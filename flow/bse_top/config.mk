@@ -133,15 +133,21 @@ export POST_DETAIL_PLACE_TCL         = $(BLOCK_FLOW)/place_finish.tcl
 export PLACE_PINS_ARGS = -exclude bottom:153.9-159.9
 
 # Scan enable tree, trees for the other nets over HIGH_FANOUT loads, and
-# scan port buffers (test_nets.tcl): scan_en's 5,400 loads in groups of 32,
-# each group's buffer and the buffers above it in groups of 8, three levels
-# under the port buffer.
+# scan port buffers (test_nets.tcl): scan_en's 7,276 loads in groups of at
+# most 32 within TREE_LEAF_SPAN um, each group's buffer and the buffers
+# above it in groups of 8. With trees from 200 loads only the two resets
+# and five BIST and coarse nets had one, and global routing still read
+# -174 ps at SS on the AXI4-Lite bridge's write enable (156 loads), which
+# the placer had buffered as a BUFx3 driving a BUFx12f with 83 loads over
+# 330 ps. From 128 loads, 20 nets get a tree (a trial from 64 gave 80,
+# most of them datapath selects, which stay with repair_design).
 export SCAN_EN_LEAF_FANOUT   = 32
 export SCAN_EN_BRANCH_FANOUT = 8
 export SCAN_EN_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
 export SCAN_EN_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
-export HIGH_FANOUT           = 200
+export HIGH_FANOUT           = 128
+export TREE_LEAF_SPAN        = 40
 export SKIP_REPORT_METRICS           = 1
 
 # ----------------------------------------------------------------------------

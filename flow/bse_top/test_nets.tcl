@@ -24,7 +24,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-foreach name {SCAN_EN_LEAF_FANOUT SCAN_EN_BRANCH_FANOUT SCAN_EN_LEAF_BUFFER SCAN_EN_BRANCH_BUFFER SCAN_PORT_BUFFER HIGH_FANOUT} {
+foreach name {SCAN_EN_LEAF_FANOUT SCAN_EN_BRANCH_FANOUT SCAN_EN_LEAF_BUFFER SCAN_EN_BRANCH_BUFFER SCAN_PORT_BUFFER HIGH_FANOUT TREE_LEAF_SPAN} {
     if {![info exists ::env($name)]} {
         utl::error FLW 1140 "test_nets.tcl: $name is not set"
     }
@@ -36,6 +36,7 @@ proc test_master {name} {
     }
     return $master
 }
+set leaf_span     [expr {round($::env(TREE_LEAF_SPAN) * $dbu)}]
 set leaf_master   [test_master $::env(SCAN_EN_LEAF_BUFFER)]
 set branch_master [test_master $::env(SCAN_EN_BRANCH_BUFFER)]
 set port_master   [test_master $::env(SCAN_PORT_BUFFER)]
@@ -70,12 +71,10 @@ proc is_buffer {inst} {
 
 # Groups of at most limit items {x y iterm}: each cut goes across the
 # longer side of the items' box, at the count that keeps whole groups on
-# both sides
-proc split_groups {items limit} {
+# both sides. With a span (in DBU), a group whose box is wider or taller
+# than that is cut in halves too.
+proc split_groups {items limit {span 0}} {
     set count [llength $items]
-    if {$count <= $limit} {
-        return [list $items]
-    }
     set xs {}
     set ys {}
     foreach item $items {
@@ -84,12 +83,21 @@ proc split_groups {items limit} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set key [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$count <= $limit && ($span == 0 || $count < 2 || max($width, $height) <= $span)} {
+        return [list $items]
+    }
+    set key [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $key $items]
-    set groups [expr {($count + $limit - 1) / $limit}]
-    set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                   [split_groups [lrange $sorted $cut end] $limit]]
+    if {$count <= $limit} {
+        set cut [expr {$count / 2}]
+    } else {
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    }
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+                   [split_groups [lrange $sorted $cut end] $limit $span]]
 }
 
 # Buffers that the placer and port buffering put on a net (timing-driven
@@ -154,7 +162,7 @@ proc flatten_buffers {root} {
 # stands in a row, so legalization keeps the buffer close and never over a
 # macro), then the buffers in groups of branch_fanout until the root drives
 # no more than that
-proc build_tree {root prefix leaf_fanout branch_fanout leaf_master branch_master} {
+proc build_tree {root prefix leaf_fanout branch_fanout leaf_master branch_master leaf_span} {
     set block [ord::get_db_block]
     set items {}
     foreach iterm [net_loads $root] {
@@ -166,13 +174,15 @@ proc build_tree {root prefix leaf_fanout branch_fanout leaf_master branch_master
         if {$level == 0} {
             set limit  $leaf_fanout
             set master $leaf_master
+            set span   $leaf_span
         } else {
             set limit  $branch_fanout
             set master $branch_master
+            set span   0
         }
         set next {}
         set index 0
-        foreach group [split_groups $items $limit] {
+        foreach group [split_groups $items $limit $span] {
             set sum_x 0
             set sum_y 0
             foreach item $group {
@@ -224,7 +234,7 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 # starts at the port's own net
 set root [$port getNet]
 utl::info FLW 1149 "scan enable: [flatten_buffers $root] placer buffers taken off"
-build_tree $root scan_en_tree $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
+build_tree $root scan_en_tree $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master $leaf_span
 
 # ----------------------------------------------------------------------------
 # Other high-fanout signal nets
@@ -260,7 +270,7 @@ foreach name $roots {
     set net [$block findNet $name]
     set removed [flatten_buffers $net]
     utl::info FLW 1149 "[$net getName]: $removed placer buffers taken off"
-    build_tree $net fanout_tree_$trees $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master
+    build_tree $net fanout_tree_$trees $::env(SCAN_EN_LEAF_FANOUT) $::env(SCAN_EN_BRANCH_FANOUT) $leaf_master $branch_master $leaf_span
     incr trees
 }
 utl::info FLW 1145 "$trees other nets over $::env(HIGH_FANOUT) loads buffered as trees"
