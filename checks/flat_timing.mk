@@ -2,7 +2,7 @@
 # flat_timing.mk : flat timing of bse_top through its partitions
 # ============================================================================
 
-FLAT_PANEL   ?= build/signoff/bse_panel_final
+FLAT_PANEL   ?= build/signoff/bse_panel
 FLAT_TOP     ?= build/signoff/bse_top
 FLAT_BUILD   ?= build/flat
 FLAT_THREADS ?= 2

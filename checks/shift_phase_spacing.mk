@@ -2,7 +2,7 @@
 # shift_phase_spacing.mk : shift-phase edge spacing at every flop
 # ============================================================================
 
-FLAT_PANEL   ?= build/signoff/bse_panel_final
+FLAT_PANEL   ?= build/signoff/bse_panel
 FLAT_TOP     ?= build/signoff/bse_top
 FLAT_BUILD   ?= build/flat
 FLAT_THREADS ?= 2

@@ -374,3 +374,89 @@ fourth pass could reach sign-off within the session, and no routed result of the
 The four sessions' 1,500 cells were placed and legalized without a placement failure. The setup
 repair could not buffer ``ingest_west_135`` (``RSZ-0075``, makeBufferedNet failed) and met the
 path by resizing instead.
+
+Fifth pass: rebuilt from synthesis, trees for high-fanout nets, repair before global route
+------------------------------------------------------------------------------------------
+
+The build folder was lost with its machine, so the fifth pass rebuilt both levels from the
+committed files: the partition to its views with ``make -f flow.mk panel-views`` (70 minutes,
+unchanged partition files; its whole sign-off run passed again, ``signoff_panel_whole.rst``), and
+the top from synthesis. The flow of the top changed in these points, each against a miss of the
+fourth pass's whole run:
+
+- ``flow/bse_top/test_nets.tcl``, sourced before ``repair_design`` (``PRE_RESIZE_TCL``, after
+  ``bus_place.tcl``). Timing-driven global placement keeps its ``repair_design`` buffers, and on
+  ``scan_en`` they formed the serial chain behind the capture setup miss (-2.674 ns): at the hook
+  the port drove one buffer and that 19 loads, with 163 placement buffers in the cone. The hook
+  takes those buffers off and builds a tree over the 7,276 loads from the port: groups of at most
+  32 loads within 40 um by recursive bisection of their places, a BUFx6f at the load nearest each
+  group's centre, and BUFx12f above them in groups of eight (three levels, five buffers on the
+  port). Every other signal net of more than ``HIGH_FANOUT`` loads, counted through the placer's
+  buffers and without a clock pin in its cone, is rebuilt the same way. Each top-level scan port
+  gets a BUFx4 at its pin, since ``bus_place.tcl`` stitches the chains again after port
+  buffering (sign-off found 12 of 16 meeting logic directly).
+- ``bus_place.tcl`` removes the buffers left with neither driver nor load once the chains are
+  stitched again. Where the placer had put three buffers between a scan-out gate and its port,
+  the middle one was left without a driver (3 on this pass, the four undriven inputs of the
+  fourth pass's ``structure`` check). A trial of both hooks on the globally placed database left
+  no undriven net.
+- ``clock_hub.tcl`` puts the six BUFx24 of each partition clock chain evenly along the way from
+  the multiplexer to the partition's clock pin (the pins lie at y = 82.2 um and 244.0 um, 1.5 um
+  off the spine's centre line) instead of stacking them at the hub, where the fourth pass read its
+  worst VDD drop.
+- After the tree, four sessions of ``flow/bse_top/eco.tcl`` with ``ECO_STEP = placed`` repair the
+  placed design with the placement's parasitics, one mode and corner each: hold in shift and in
+  capture at SS (20 ps margin), then the flow constraints at SS (slew, capacitance, setup, hold,
+  10 ps) and at FF (hold, 10 ps). Hold on the AXI4-Lite clocks, which the flow's two-corner
+  sessions leave out, is repaired here, ahead of global routing, so that the router routes the
+  repaired design once.
+- The pin placer keeps 3 um either side of the clock pins free (``PLACE_PINS_ARGS``), where it had
+  put ``s_axil_wdata[3]`` and ``[6]`` beside ``scan_clk`` (two M7 spacing markers).
+- Detailed routing of the top runs on 12 threads (``TOP_ROUTE_CORES``).
+
+Three placements were made from the same global placement (``3_3_place_gp.odb``; the repeated
+steps are ``3_4`` and on):
+
+- Trees from 200 loads. The first hook built its tree over the 19 loads behind the placer's
+  buffers (stopped in detailed placement); the next crashed on a net taken off during its loop
+  over all nets (fixed by collecting the nets first); the next was stopped in the tree stage when
+  the three orphan buffers above were found on its placed database. The fourth, with seven nets
+  besides ``scan_en`` (``core_reset_n`` with 201 loads, BIST, history and coarse nets of 257 to
+  542), reached global route with 473 tracks of overflow and SS setup -174.4 ps (FF +95.6 ps,
+  hold -12.3 ps), on the AXI4-Lite bridge's write enable (156 loads), which the placer had
+  buffered as a BUFx3 into a BUFx12f driving 83 loads over 330 ps. It was stopped before
+  detailed routing.
+- Trees from 128 loads with leaves within 40 um (20 nets besides ``scan_en``; a trial from 64
+  gave 80, most of them datapath selects). This is the pass that went on to routing.
+
+Its stages, the flow's own reports (placement parasitics before global route, CUGR's after):
+
+============================  =================================  ===========================
+Stage                         SS (func)                          FF (func)
+============================  =================================  ===========================
+placement (ideal clocks)      setup -299.2 ps, hold +10.6 ps     --
+clock tree, before repair     setup -320.0, hold -146.0 ps       --
+clock tree and four sessions  setup -42.0 ps (TNS -551.9),       setup +148.6, hold +10.0 ps
+                              hold +20.7 ps
+global route (CUGR)           setup -435.4 ps (TNS -41,754.5),   setup -204.6, hold -43.9 ps
+                              hold -19.9 ps                      (TNS -1,921.1)
+============================  =================================  ===========================
+
+The tree step inserted 3,984 hold buffers. The four sessions, each reported by its own timing
+(``FLW-1130``): shift at SS, hold -70.3 ps to +20.6 ps with 334 buffers; capture at SS, setup
++50.1 ps (the fourth pass's ``scan_en`` chain is gone), hold +4.7 ps to +20.3 ps with 48 buffers;
+flow at SS, setup -54.6 ps to -42.0 ps and hold -51.8 ps to +10.4 ps with 201 new and 34 resized
+cells; flow at FF, hold -63.8 ps to +10.0 ps with 703 buffers. Global routing left 445 tracks of
+overflow (fourth pass: 481) and 751,866 um of wire.
+
+Every setup path at the top of both global-route reports runs from ``u_core_reset_sync`` into
+``u_lite_bridge``'s address and write-data stage registers, and crosses the die four times: the
+bridge's 740 cells stand in two groups, at the spine (x = 158 um) and in the strip (x = 324 um),
+with the south-east partition between them, and the reset, the OR4 that decodes it, the enable's
+inverter and the enable's loads alternate between the two groups. The trees made each crossing a
+wire of 100 to 300 ps at global route (two trees in series on the path), where the placer's own
+buffering had made one long wire. Trees from 128 loads were therefore worse on this path than from
+200 (-435.4 ps against -174.4 ps at SS); the rest of the design met setup at the tree stage. The
+cause is the bridge's placement, which no buffering cures; a region for ``u_lite_bridge`` and its
+register file, and trees from 200 loads again, are left to the next pass. The pass went on to
+detailed routing, so that every other change reaches sign-off within the session.
