@@ -141,6 +141,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 481
      - 13
      - 6,139
+   * - ``top_route`` 5
+     - be77441
+     - global route
+     - -435.4
+     - -41,755
+     - -43.9
+     - 445
+     - n/a
+     - 6,251
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -156,3 +165,5 @@ tree), so its slack leaves out paths inside the partitions.
 func slack on the final database (whole top run, ``signoff_top_whole.rst``), its overflow at
 global route, the router's count after twenty rounds and the flow's final cell area.
 ``top_route`` 4 gives the same for the fourth pass (eight rounds of detailed routing).
+``top_route`` 5 is the fifth pass (flow 32aca62) at global route, with CUGR's parasitics and the
+cell area of the tree stage's report.

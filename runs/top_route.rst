@@ -378,11 +378,11 @@ path by resizing instead.
 Fifth pass: rebuilt from synthesis, trees for high-fanout nets, repair before global route
 ------------------------------------------------------------------------------------------
 
-The build folder was lost with its machine, so the fifth pass rebuilt both levels from the
-committed files: the partition to its views with ``make -f flow.mk panel-views`` (70 minutes,
-unchanged partition files; its whole sign-off run passed again, ``signoff_panel_whole.rst``), and
-the top from synthesis. The flow of the top changed in these points, each against a miss of the
-fourth pass's whole run:
+The build folder was lost with its machine, so the fifth pass (flow 32aca62) rebuilt both levels
+from the committed files: the partition to its views with ``make -f flow.mk panel-views`` (70
+minutes, unchanged partition files; its whole sign-off run passed again,
+``signoff_panel_whole.rst``), and the top from synthesis. The flow of the top changed in these
+points, each against a miss of the fourth pass's whole run:
 
 - ``flow/bse_top/test_nets.tcl``, sourced before ``repair_design`` (``PRE_RESIZE_TCL``, after
   ``bus_place.tcl``). Timing-driven global placement keeps its ``repair_design`` buffers, and on

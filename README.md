@@ -22,25 +22,26 @@ The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are speci
 ## Status
 
 The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` gave SIGNOFF PASS
-(28 checks passed, 6 not applicable) at commit 0f61065, on the routed database of run
-`fine4_route`. The RTL has changed since in `rtl/bse_rank.v` only, a top-level module that the
-partition's netlist does not hold; the partition's bench, coverage and mutants passed again on
-it (`make bench-panel`, commit be77441), but its whole run was not repeated, so the top's
-`levels` check reads the partition's report as stale.
+(28 checks passed, 6 not applicable), first at commit 0f61065 and again at commit 55223d0 on a
+partition rebuilt from the committed files (RTL be77441, the rank list change included), with
+every figure within the record ([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)).
 
-The top, and so the design, is not signed off. Its fourth pass (flow aa7de6a, RTL be77441, run
-records [top_route](runs/top_route.rst) and [signoff_top_whole](runs/signoff_top_whole.rst))
-reached GDS with 481 tracks of global-route overflow and 13 router violations after eight rounds,
-and went to sign-off without repair on the routed database (`TOP_ECO=0`). The whole sign-off run
-on it gave SIGNOFF FAIL with 17 checks passed; `rtl`, `crossings`, `drc` and `sdc` failed only on
-pending rows that no longer had a miss (removed since), and `ir`, `levels` and `record` failed on
-misses that now have rows. The open misses are timing (func SS setup -163.2 ps on one reset
-fanout net, func hold -138.6 ps on the AXI4-Lite crossings, shift hold -96.1 ps, capture setup
--2.674 ns through a serial chain of buffers on `scan_en`), slew (192 pins), func clock port skew
-(47.9 ps against 45.2 ps), VDD drop 1.95% at the clock hub, 11 routing markers at partition pins,
-four undriven buffer inputs and the locked latency limit, each with its figure in
-[signoff/pending](signoff/pending). The figures in [runs/signoff.csv](runs/signoff.csv) are the
-third pass's recording run.
+The top, and so the design, is not signed off. Its latest whole sign-off run is the fourth pass's
+(flow aa7de6a, RTL be77441, [signoff_top_whole](runs/signoff_top_whole.rst)): SIGNOFF FAIL with
+17 checks passed and the misses listed in [signoff/pending](signoff/pending), each with its
+figure. The fifth pass (flow 32aca62, RTL be77441, record
+[top_route](runs/top_route.rst)) rebuilt the top from synthesis on a new machine with fixes for
+those misses in the stages that cause them: a buffer tree for `scan_en` and the other nets of many
+loads in place of the placer's serial chains, a buffer at each top-level scan port, no orphan
+buffers after the chains are stitched again, the partition clock stages spread along their way
+instead of stacked at the hub, a keep-out beside the clock pins, and hold repair in every mode and
+corner before global routing. At the tree stage every session met hold and capture setup was
++50.1 ps (fourth pass at sign-off: -2.674 ns), but global routing read SS setup -435.4 ps on the
+reset's path into the AXI4-Lite bridge, whose cells the placer had split between the spine and
+the strip, 165 um apart; the trees from 128 loads lengthened that path (-174.4 ps from 200
+loads). The fifth pass's detailed routing was still running when this status was written, so none
+of its fixes has a sign-off figure yet. The figures in [runs/signoff.csv](runs/signoff.csv) are
+the third pass's recording run.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
@@ -105,6 +106,9 @@ Each figure names its run and commit.
 | Scan shift, BIST gate, shift-phase spacing, fourth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.737 ns | own checks on the final top, aa7de6a |
 | Flat timing, fourth pass | 0 | func SS setup -233 ps, hold -139 ps FF; shift hold -97 ps SS; capture setup -2,755 ps SS | `check-flat_timing`, aa7de6a |
 | Top own-area utilization, fourth pass | 52% | 21.0% | `check-top_own_utilization`, aa7de6a |
+| Partition, whole run on the rebuilt partition | SIGNOFF PASS | PASS, 28 checks, every figure within the record | whole partition run, 55223d0 |
+| Top, func, clock tree stage and per-mode repair, fifth pass | setup 0 at SS, hold 0 | -42.0 ps SS setup (reset into `u_lite_bridge`), +20.7 ps SS and +10.0 ps FF hold; capture setup +50.1 ps, shift and capture hold +20.6 and +20.3 ps at SS | `top_route` fifth pass, 32aca62 |
+| Top, func, CUGR global route, fifth pass | setup 0 at SS, hold 0 | -435.4 ps SS setup, -204.6 ps FF setup, -43.9 ps FF hold, 445 tracks over | `top_route` fifth pass, 32aca62 |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -127,7 +131,8 @@ safe side.
   budgets count from the mean arrival of the registers that take them, which sign-off's `sdc`
   check passes (fourth pass).
 - The partition: whole sign-off run passed, views written from its routed database one corner a
-  session, without a driving cell on the clock.
+  session, without a driving cell on the clock; rebuilt from the committed files on a new machine
+  and passed again (commit 55223d0).
 - Own checks written and each seen failing on a spoiled input: four-state reset, SLVT and
   hold-buffer shares, utilization, outline and channels, full-toggle shift IR, flat timing,
   shift-phase spacing, scan shift through 40 chains and BIST of 23 SRAMs on gate netlists.
@@ -141,28 +146,35 @@ safe side.
 
 ### Open
 
-- Repair on the routed top. The ECO stage (`top-eco`, `flow/bse_top/eco.tcl`) now runs hold
-  sessions in shift and capture and then the functional sessions at SS and FF. Tried on the third
-  pass's routed database, its repairs met their targets in their own extraction (shift and
-  capture hold +20.1 ps, func setup +17.7 ps after 14 resized cells, func hold +5.0 ps at both
-  corners, 1,500 cells added in all), but the detailed router's round over the whole die took 25
-  minutes for 30% and was stopped, so no repaired database exists; the fourth pass went to GDS
-  with `TOP_ECO=0`. A router run limited to the changed nets' area is the next step.
-- Timing misses of the fourth pass without repair: func SS setup -163.2 ps (the reset fanout to
-  `u_lite_bridge`), func hold -138.6 ps FF (AXI4-Lite crossings), shift hold -96.1 ps SS, capture
-  hold -118.1 ps SS, and capture setup -2.674 ns SS: the placer's repair buffered `scan_en` as a
-  serial chain of about 25 buffers, which needs a buffer tree before placement ends.
-- Slew: 192 pins over 0.32 ns at SS; 12 scan ports without a buffer.
-- Clock port skew in func: 47.9 ps against 45.2 ps at the ingest data registers.
-- Top static IR: VDD 1.95% against 1.7% at the clock hub (third pass 1.667%); VSS passes at 1.46%
-  since the bump columns are centred on the die.
+- The fifth pass to GDS and its whole sign-off run (detailed routing on 12 threads was in round 0
+  at the time of writing). Until then every top figure below comes from the fourth pass.
+- The reset's path into `u_lite_bridge` (fifth pass, global route: SS setup -435.4 ps, FF
+  -204.6 ps). The bridge's 740 cells stand in two groups 165 um apart, and the path crosses between
+  them four times. A trial with the AXI4-Lite slave and bridge in a region at the south end of the
+  strip, their pins below it and trees from 200 loads again, diverged in global placement with a
+  region of 40 by 34 um (`GPL-0307`); a second trial with 70 by 60 um was running at the time of
+  writing, outside the committed flow.
+- Repair on the routed top. The ECO stage (`top-eco`) is unchanged; the fifth pass moved the
+  per-mode hold repair ahead of global routing, so that what is left for it should be small, but
+  its detailed routing over the whole die (25 minutes for 30% of a round on the third pass) is
+  still the obstacle.
+- Fourth pass misses without repair, with their fifth-pass fixes still to be measured at
+  sign-off: func SS setup -163.2 ps, func hold -138.6 ps FF (AXI4-Lite crossings), shift hold
+  -96.1 ps SS, capture hold -118.1 ps SS, capture setup -2.674 ns SS (the `scan_en` chain).
+- Slew: 192 pins over 0.32 ns at SS on the fourth pass; 12 scan ports without a buffer (buffered in
+  the fifth pass).
+- Clock port skew in func: 47.9 ps against 45.2 ps at the ingest data registers (fourth pass; the
+  fifth pass's tree puts them at 683 ps, the latest in the tree, so the miss is expected to stay).
+- Top static IR: VDD 1.95% against 1.7% at the clock hub (fourth pass), where the fifth pass no
+  longer stacks the 24 partition clock buffers; VSS passes at 1.46%.
 - Routing: 10 end-of-line keep-outs on M5 on the same five ingest broadcast nets at the south
-  partitions' pins in every pass, one M4 spacing at `u_panel3`, and two M7 spacings between the
-  `scan_clk` pin and AXI4-Lite data pins that the pin placer put on the next tracks.
-- Sign-off's `structure`: four placement buffers with undriven inputs, new in the fourth pass.
-- The partition's whole run predates the rank list change (`levels`), and `runs/signoff.csv`
-  holds the third pass's figures (`record`).
-- Flat timing across the hierarchy fails with the same misses.
+  partitions' pins in every pass, one M4 spacing at `u_panel3`, and two M7 spacings beside the
+  `scan_clk` pin (the fifth pass keeps the pin placer 3 um away).
+- Sign-off's `structure`: four placement buffers with undriven inputs on the fourth pass, traced
+  to the chains' second stitching and removed in the fifth pass.
+- `levels` and `record`: the rebuilt partition's whole run (PASS) has not yet been read by a whole
+  top run, and `runs/signoff.csv` holds the third pass's figures.
+- Flat timing across the hierarchy fails with the same misses (fourth pass).
 - The top's own-area utilization (R17): 21.0% on the final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
@@ -172,9 +184,11 @@ safe side.
   the bank write-follow interlock, both used only at 8. Two more change no output: an SRAM bank's
   `ce` stuck at 1 while idle and the sector BIST engine's `done` stuck at 1, which the slower
   partition engines hide.
-- `make signoff` from a clean checkout has not been run end to end. A clean clone of 76ebc50 ran
-  `make -f flow.mk panel-final` with the same stage keys as the working build (the partition's
-  databases identical); the top was not rebuilt from it.
+- `make signoff` from a clean checkout has not been run end to end. On this session's new
+  machine the partition was rebuilt from the committed files with `make -f flow.mk panel-views`
+  and passed its whole run; the top was rebuilt by its stage targets, with the placement's tail
+  (steps 3_4 and 3_5) rerun by hand on the stored global placement after each change of the
+  pre-resize hook, and its stage key written after it.
 
 ## Tools
 
