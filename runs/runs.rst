@@ -149,7 +149,7 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - -43.9
      - 445
      - n/a
-     - 6,251
+     - 6,308
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
