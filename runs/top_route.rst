@@ -460,3 +460,32 @@ buffering had made one long wire. Trees from 128 loads were therefore worse on t
 cause is the bridge's placement, which no buffering cures; a region for ``u_lite_bridge`` and its
 register file, and trees from 200 loads again, are left to the next pass. The pass went on to
 detailed routing, so that every other change reaches sign-off within the session.
+
+Trial: the AXI4-Lite interface in a region of the strip
+--------------------------------------------------------
+
+Beside the fifth pass's detailed routing, on three threads and outside the committed flow (a
+separate work tree on the same commit, with the partition's build shared and the top's synthesis
+copied), the AXI4-Lite slave and its bridge (2,325 cells with their placement buffers) were put
+in a placement region at the south end of the strip, their ``s_axil_*`` pins on the south edge
+below it (a pin constraint over the region's width plus 20 um), and trees again from 200 loads:
+
+- A region of 40 by 34 um: global placement diverged (``GPL-0307``), the region's overflow
+  standing at 0.62 from iteration 60 of the timing-driven round.
+- 70 by 60 um: global placement converged, and detailed placement failed on eight cells that
+  belong to no group but stood inside the region (``DPL-0036``: four input and two output port
+  buffers of the AXI4-Lite pins, one ``scan_en`` tree buffer, one placer buffer of ``u_axil``),
+  beyond the legalizer's default reach of 500 sites and 100 rows.
+- The same with ``DETAIL_PLACEMENT_ARGS = -max_displacement {60 40}``: placed (largest move
+  75.5 um), setup at placement 0.0 ps with ideal clocks (fifth pass: -299.2 ps). After the tree,
+  setup -141.9 ps and hold -173.3 ps before repair, 3,595 hold buffers; the sessions gave shift
+  hold -65.1 to +20.1 ps (219 buffers), capture setup +96.9 ps and hold -3.4 to +20.1 ps, and
+  at SS setup -38.1 to +2.8 ps and hold -9.3 to +11.0 ps (19 new, 3 resized), where the fifth
+  pass stayed at -42.0 ps. The session at FF could not legalize 13 of its hold buffers
+  (``DPL-0036``), which belong to no group while their loads or neighbours stand in the region;
+  with each new cell joined to the group of a cell it drives (466 joined), the same 13 still
+  failed. The trial stopped there, before global routing.
+
+The region meets the bridge's setup at the tree stage. What it still needs is a rule for the cells
+that later steps add around it, in every legalization of the flow and the ECO, and a legalizer
+reach that covers the region. The trial's changes are not in the committed flow.

@@ -150,10 +150,12 @@ safe side.
   at the time of writing). Until then every top figure below comes from the fourth pass.
 - The reset's path into `u_lite_bridge` (fifth pass, global route: SS setup -435.4 ps, FF
   -204.6 ps). The bridge's 740 cells stand in two groups 165 um apart, and the path crosses between
-  them four times. A trial with the AXI4-Lite slave and bridge in a region at the south end of the
-  strip, their pins below it and trees from 200 loads again, diverged in global placement with a
-  region of 40 by 34 um (`GPL-0307`); a second trial with 70 by 60 um was running at the time of
-  writing, outside the committed flow.
+  them four times. A trial outside the committed flow put the AXI4-Lite slave and bridge in a
+  70 by 60 um region at the south end of the strip, their pins below it, with trees from 200
+  loads: SS setup +2.8 ps after the tree stage's repair (fifth pass -42.0 ps), but the FF hold
+  session could not legalize 13 hold buffers beside the region, so the trial stopped before global
+  routing ([runs/top_route.rst](runs/top_route.rst)). New cells need a rule to join or avoid the
+  region in every legalization.
 - Repair on the routed top. The ECO stage (`top-eco`) is unchanged; the fifth pass moved the
   per-mode hold repair ahead of global routing, so that what is left for it should be small, but
   its detailed routing over the whole die (25 minutes for 30% of a round on the third pass) is
