@@ -461,6 +461,12 @@ cause is the bridge's placement, which no buffering cures; a region for ``u_lite
 register file, and trees from 200 loads again, are left to the next pass. The pass went on to
 detailed routing, so that every other change reaches sign-off within the session.
 
+Detailed routing of the fifth pass started at 05:47 on 12 threads (``TOP_ROUTE_CORES``). Its round
+0 took 1 h 18 min and left 8,534 violations (peak 23.1 GB); round 1 was at 10% after 8 minutes
+when this record was written, so the pass has no routed database, GDS or sign-off figure yet.
+Round 0 over the whole die took longer than the third pass's on 8 threads (51 minutes), with about
+1,200 more cells from the repair sessions and 445 tracks of overflow.
+
 Trial: the AXI4-Lite interface in a region of the strip
 --------------------------------------------------------
 
