@@ -410,7 +410,7 @@ points, each against a miss of the fourth pass's whole run:
   10 ps) and at FF (hold, 10 ps). Hold on the AXI4-Lite clocks, which the flow's two-corner
   sessions leave out, is repaired here, ahead of global routing, so that the router routes the
   repaired design once.
-- The pin placer keeps 3 um either side of the clock pins free (``PLACE_PINS_ARGS``), where it had
+- The pin placer keeps 2 um either side of the clock pins free (``PLACE_PINS_ARGS``), where it had
   put ``s_axil_wdata[3]`` and ``[6]`` beside ``scan_clk`` (two M7 spacing markers).
 - Detailed routing of the top runs on 12 threads (``TOP_ROUTE_CORES``).
 

@@ -173,7 +173,8 @@ safe side.
   longer stacks the 24 partition clock buffers; VSS passes at 1.46%.
 - Routing: 10 end-of-line keep-outs on M5 on the same five ingest broadcast nets at the south
   partitions' pins in every pass, one M4 spacing at `u_panel3`, and two M7 spacings beside the
-  `scan_clk` pin (the fifth pass keeps the pin placer 3 um away).
+  `scan_clk` pin (the fifth pass keeps the pin placer 2 um away; its nearest pins stand 2.0 and
+  2.1 um from the clock pins).
 - Sign-off's `structure`: four placement buffers with undriven inputs on the fourth pass, traced
   to the chains' second stitching and removed in the fifth pass.
 - `levels` and `record`: the rebuilt partition's whole run (PASS) has not yet been read by a whole
