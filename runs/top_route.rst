@@ -474,7 +474,8 @@ Beside the fifth pass's detailed routing, on three threads and outside the commi
 separate work tree on the same commit, with the partition's build shared and the top's synthesis
 copied), the AXI4-Lite slave and its bridge (2,325 cells with their placement buffers) were put
 in a placement region at the south end of the strip, their ``s_axil_*`` pins on the south edge
-below it (a pin constraint over the region's width plus 20 um), and trees again from 200 loads:
+below it (a pin constraint over the region's width plus 20 um), and trees again from 200 loads (two runs of global placement at three threads, 14 and 22
+minutes):
 
 - A region of 40 by 34 um: global placement diverged (``GPL-0307``), the region's overflow
   standing at 0.62 from iteration 60 of the timing-driven round.
@@ -490,8 +491,19 @@ below it (a pin constraint over the region's width plus 20 um), and trees again 
   pass stayed at -42.0 ps. The session at FF could not legalize 13 of its hold buffers
   (``DPL-0036``), which belong to no group while their loads or neighbours stand in the region;
   with each new cell joined to the group of a cell it drives (466 joined), the same 13 still
-  failed. The trial stopped there, before global routing.
+  failed.
+- That session again with both the group rule and the legalizer's reach of ``{60 40}`` in the
+  session's own ``detailed_placement``: 638 hold buffers placed, hold +10.0 ps at FF. The tree
+  stage's reports then read SS setup -1.1 ps and hold +20.1 ps, FF hold +10.0 ps (fifth pass:
+  -42.0 ps at SS), with 42,638 cells.
+- Global route (CUGR) of that database: 551 tracks of overflow, 758,881 um of wire, SS setup
+  -162.2 ps with TNS -929.3 ps (fifth pass: -435.4 ps, TNS -41,754.5 ps), FF setup +75.0 ps and
+  hold -15.2 ps (TNS -1,413.2 ps). The worst paths now run from ``u_core_reset_sync`` through the
+  tree of ``core_reset_n`` to ``u_core/u_fine/u_sequencer``, where a branch wire of the tree takes
+  270 ps: the bridge's path is gone from the top of the report, and the reset tree's branch
+  groups, which have no span limit, are the next cause.
 
-The region meets the bridge's setup at the tree stage. What it still needs is a rule for the cells
-that later steps add around it, in every legalization of the flow and the ECO, and a legalizer
-reach that covers the region. The trial's changes are not in the committed flow.
+The region takes the bridge's path out of the misses. It needs the group rule and the reach in
+every legalization of the flow and the ECO, and a span limit on the reset tree's branches. The
+trial's changes (about 60 lines in ``floorplan.tcl``, ``pins.tcl``, ``config.mk`` and
+``eco.tcl``) are not in the committed flow, and the trial was not routed in detail.

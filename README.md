@@ -154,10 +154,10 @@ safe side.
   -204.6 ps). The bridge's 740 cells stand in two groups 165 um apart, and the path crosses between
   them four times. A trial outside the committed flow put the AXI4-Lite slave and bridge in a
   70 by 60 um region at the south end of the strip, their pins below it, with trees from 200
-  loads: SS setup +2.8 ps after the tree stage's repair (fifth pass -42.0 ps), but the FF hold
-  session could not legalize 13 hold buffers beside the region, so the trial stopped before global
-  routing ([runs/top_route.rst](runs/top_route.rst)). New cells need a rule to join or avoid the
-  region in every legalization.
+  loads; new cells joined their load's group and the legalizer's reach was widened. At global
+  route it read SS setup -162.2 ps with TNS -929.3 ps (fifth pass -435.4 ps, TNS -41,754.5 ps),
+  the worst paths now on a long branch of the `core_reset_n` tree
+  ([runs/top_route.rst](runs/top_route.rst)). The trial is not in the committed flow.
 - Repair on the routed top. The ECO stage (`top-eco`) is unchanged; the fifth pass moved the
   per-mode hold repair ahead of global routing, so that what is left for it should be small, but
   its detailed routing over the whole die (25 minutes for 30% of a round on the third pass) is
