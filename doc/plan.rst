@@ -271,6 +271,12 @@ x. The ingest control stands at the north end of the strip, beside the ``s_axis`
 Left to the placer, the bus gathered on 13 um of the channel and the first global route
 overflowed 8,715 gcells over the partitions (``runs/top_route.rst``).
 
+The AXI4-Lite slave and its bridge to ``core_clk`` stand in a 70 by 60 um region at the south end
+of the strip, which also holds the register file they write, with the ``s_axil_*`` pins on the
+south edge below it. This is the flow after the fifth pass, which placed them freely: the bridge
+then stood in two groups 165 um apart, at the spine and in the strip, and the synchronized reset's
+path into its write stage crossed between them four times (``runs/top_route.rst``).
+
 10 Clock structure
 ==================
 

@@ -470,8 +470,8 @@ Round 0 over the whole die took longer than the third pass's on 8 threads (51 mi
 Trial: the AXI4-Lite interface in a region of the strip
 --------------------------------------------------------
 
-Beside the fifth pass's detailed routing, on three threads and outside the committed flow (a
-separate work tree on the same commit, with the partition's build shared and the top's synthesis
+Beside the fifth pass's detailed routing, on three threads and outside the flow as committed
+then (a separate work tree on the same commit, with the partition's build shared and the top's synthesis
 copied), the AXI4-Lite slave and its bridge (2,325 cells with their placement buffers) were put
 in a placement region at the south end of the strip, their ``s_axil_*`` pins on the south edge
 below it (a pin constraint over the region's width plus 20 um), and trees again from 200 loads (two runs of global placement at three threads, 14 and 22
@@ -506,4 +506,5 @@ minutes):
 The region takes the bridge's path out of the misses. It needs the group rule and the reach in
 every legalization of the flow and the ECO, and a span limit on the reset tree's branches. The
 trial's changes (about 60 lines in ``floorplan.tcl``, ``pins.tcl``, ``config.mk`` and
-``eco.tcl``) are not in the committed flow, and the trial was not routed in detail.
+``eco.tcl``) were committed after the fifth pass as the flow of the next one; the trial was not
+routed in detail, and the group rule and reach are not yet in the other legalizations.

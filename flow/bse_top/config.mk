@@ -85,6 +85,12 @@ export INGEST_ROW_HALF       = 64
 export INGEST_CONTROL_HEIGHT = 30
 export INGEST_BUFFER         = BUFx6f_ASAP7_75t_L
 
+# The AXI4-Lite slave and bridge (2,229 cells, 308 um2 before repair) in a
+# region at the south end of the strip, their pins below it (floorplan.tcl,
+# pins.tcl). At 40 by 34 um global placement diverged (GPL-0307).
+export AXIL_REGION_WIDTH     = 70
+export AXIL_REGION_HEIGHT    = 60
+
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
@@ -135,18 +141,17 @@ export PLACE_PINS_ARGS = -exclude bottom:153.9-159.9
 # Scan enable tree, trees for the other nets over HIGH_FANOUT loads, and
 # scan port buffers (test_nets.tcl): scan_en's 7,276 loads in groups of at
 # most 32 within TREE_LEAF_SPAN um, each group's buffer and the buffers
-# above it in groups of 8. With trees from 200 loads only the two resets
-# and five BIST and coarse nets had one, and global routing still read
-# -174 ps at SS on the AXI4-Lite bridge's write enable (156 loads), which
-# the placer had buffered as a BUFx3 driving a BUFx12f with 83 loads over
-# 330 ps. From 128 loads, 20 nets get a tree (a trial from 64 gave 80,
-# most of them datapath selects, which stay with repair_design).
+# above it in groups of 8. The fifth pass built trees from 128 loads (20
+# nets), which lengthened the reset's path into the AXI4-Lite bridge (SS
+# setup -435 ps at global route against -174 ps from 200 loads); with the
+# bridge in its own region and trees from 200 loads again, a trial read
+# -162 ps there, with TNS -929 ps (runs/top_route.rst).
 export SCAN_EN_LEAF_FANOUT   = 32
 export SCAN_EN_BRANCH_FANOUT = 8
 export SCAN_EN_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
 export SCAN_EN_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
-export HIGH_FANOUT           = 128
+export HIGH_FANOUT           = 200
 export TREE_LEAF_SPAN        = 40
 export SKIP_REPORT_METRICS           = 1
 
@@ -211,3 +216,8 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # GDS
 # ----------------------------------------------------------------------------
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/bse_panel/results/asap7/bse_panel/base/6_final.gds
+
+# Cells that global placement left inside the AXI4-Lite region without
+# belonging to it (port and tree buffers) must leave it in legalization:
+# at the default reach (500 sites, 100 rows) eight could not (DPL-0036)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 40}

@@ -110,6 +110,24 @@ if {$placed_step} {
         if {$hold_after * 1e12 >= $::env(ECO_HOLD_MARGIN) || $hold_after <= $hold_before} break
         set hold_before $hold_after
     }
+    # A new cell joins the placement group of a cell it drives, so that the
+    # legalizer may put it beside its load inside a region
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        set out [$inst getFirstOutput]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set group [[$iterm getInst] getGroup]
+            if {$group ne "NULL"} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    utl::info FLW 1154 "$joined new cells joined the group of their load"
     # Only new and resized cells move
     set locked {}
     set kinds [dict create new 0 resized 0]
@@ -124,7 +142,9 @@ if {$placed_step} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    # The legalizer's reach covers the AXI4-Lite region (70 by 60 um): at the
+    # default reach 13 hold buffers beside it found no site (DPL-0036)
+    detailed_placement -max_displacement {60 40}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -150,3 +150,29 @@ if {$ctrl_cells == 0} {
     utl::error FLW 1120 "no ingest control cells found"
 }
 utl::info FLW 1121 "ingest: $ctrl_cells control cells in the strip"
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite interface
+# ----------------------------------------------------------------------------
+# The AXI4-Lite slave and its bridge to core_clk stand together at the south
+# end of the strip, above their pins (pins.tcl), in the strip that also
+# holds the register file they write. Placed freely, the bridge's 740 cells stood in two groups, at
+# the spine and in the strip, 165 um apart, and the reset's path into its
+# write stage crossed between them four times (-435 ps at global route on
+# the fifth pass, runs/top_route.rst).
+set lite_x0 [expr {$strip_x + 1.0}]
+set lite_group [placement_region $block $dbu axil_interface [list \
+    $lite_x0 [expr {[$core yMin] / double($dbu) + 3.0}] \
+    [expr {$lite_x0 + $::env(AXIL_REGION_WIDTH)}] \
+    [expr {[$core yMin] / double($dbu) + 3.0 + $::env(AXIL_REGION_HEIGHT)}]]]
+set lite_cells 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_axil/* $name] && ![string match u_lite_bridge/* $name]} continue
+    $lite_group addInst $inst
+    incr lite_cells
+}
+if {$lite_cells == 0} {
+    utl::error FLW 1152 "no AXI4-Lite cells found"
+}
+utl::info FLW 1153 "AXI4-Lite: $lite_cells cells at the south end of the strip"

@@ -131,10 +131,13 @@ foreach entry $ranked {
 # end of the east column, next to the ingest control at the north end of the
 # strip. The results leave
 # north over the strip, where the output buffer sits, because m_axis_tready
-# arrives 450 ps into the cycle and enables the beat register. The rest go
-# south.
+# arrives 450 ps into the cycle and enables the beat register. The
+# AXI4-Lite pins go south under the strip, below the region that holds the
+# AXI4-Lite slave and bridge (floorplan.tcl), over its width and 20 um more.
+# The rest go south anywhere.
 set control_pins {}
 set result_pins {}
+set axil_pins {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -144,6 +147,8 @@ foreach bterm [$block getBTerms] {
         lappend control_pins $name
     } elseif {[regexp {^m_axis_} $name]} {
         lappend result_pins $name
+    } elseif {[regexp {^s_axil_} $name]} {
+        lappend axil_pins $name
     } else {
         lappend south_pins $name
     }
@@ -155,4 +160,6 @@ set strip_end [expr {$die_x - 2.0}]
 set_io_pin_constraint -pin_names $control_pins \
     -region [format "top:%.3f-%.3f" [expr {$strip_x - 12.0}] [expr {$strip_x - 1.0}]]
 set_io_pin_constraint -pin_names $result_pins -region [format "top:%.3f-%.3f" $strip_x $strip_end]
+set_io_pin_constraint -pin_names $axil_pins \
+    -region [format "bottom:%.3f-%.3f" [expr {$strip_x + 1.0}] [expr {$strip_x + 1.0 + $::env(AXIL_REGION_WIDTH) + 20.0}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*

@@ -157,7 +157,8 @@ safe side.
   loads; new cells joined their load's group and the legalizer's reach was widened. At global
   route it read SS setup -162.2 ps with TNS -929.3 ps (fifth pass -435.4 ps, TNS -41,754.5 ps),
   the worst paths now on a long branch of the `core_reset_n` tree
-  ([runs/top_route.rst](runs/top_route.rst)). The trial is not in the committed flow.
+  ([runs/top_route.rst](runs/top_route.rst)). The trial's changes are committed as the flow of
+  the next pass (after the fifth pass's flow 32aca62), which has not been routed.
 - Repair on the routed top. The ECO stage (`top-eco`) is unchanged; the fifth pass moved the
   per-mode hold repair ahead of global routing, so that what is left for it should be small, but
   its detailed routing over the whole die (25 minutes for 30% of a round on the third pass) is
