@@ -233,8 +233,11 @@ cores, beside a running flow (commit 937db73).
     make signoff              # both levels from their sources, whole sign-off runs, own checks
 
 Every flow stage saves its database and runs again only when the content of its inputs has
-changed (`flow/stage.sh`). Detailed routing is pinned to 8 threads and the other stages to 4, so
-runs repeat.
+changed (`flow/stage.sh`). Detailed routing is pinned to 8 threads on the partition and 12 on the
+top, and the other stages to 4, so runs repeat. The top's router peaked at 23 GB on 12 threads in
+its first round (fifth pass), so nothing else large runs beside it. `flat_timing` and
+`shift_phase_spacing` read both levels from the whole sign-off runs' folders,
+`build/signoff/bse_panel` and `build/signoff/bse_top`.
 
 ## Own checks
 
