@@ -462,8 +462,9 @@ register file, and trees from 200 loads again, are left to the next pass. The pa
 detailed routing, so that every other change reaches sign-off within the session.
 
 Detailed routing of the fifth pass started at 05:47 on 12 threads (``TOP_ROUTE_CORES``). Its round
-0 took 1 h 18 min and left 8,534 violations (peak 23.1 GB); round 1 was at 10% after 8 minutes
-when this record was written, so the pass has no routed database, GDS or sign-off figure yet.
+0 took 1 h 18 min and left 8,534 violations (peak 23.1 GB), round 1 took 1 h 13 min and left
+701, round 2 (3.5 minutes) 390 and round 3 (2.2 minutes) 66. Round 4 was running when this record
+was written, so the pass has no routed database, GDS or sign-off figure yet.
 Round 0 over the whole die took longer than the third pass's on 8 threads (51 minutes), with about
 1,200 more cells from the repair sessions and 445 tracks of overflow.
 

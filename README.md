@@ -39,8 +39,8 @@ corner before global routing. At the tree stage every session met hold and captu
 +50.1 ps (fourth pass at sign-off: -2.674 ns), but global routing read SS setup -435.4 ps on the
 reset's path into the AXI4-Lite bridge, whose cells the placer had split between the spine and
 the strip, 165 um apart; the trees from 128 loads lengthened that path (-174.4 ps from 200
-loads). The fifth pass's detailed routing was still running when this status was written (round 0
-took 1 h 18 min on 12 threads and left 8,534 violations), so none of its fixes has a sign-off
+loads). The fifth pass's detailed routing was still running when this status was written (66 violations
+after round 3, on 12 threads), so none of its fixes has a sign-off
 figure yet. The figures in [runs/signoff.csv](runs/signoff.csv) are
 the third pass's recording run.
 
@@ -147,8 +147,8 @@ safe side.
 
 ### Open
 
-- The fifth pass to GDS and its whole sign-off run (detailed routing on 12 threads was in round 1
-  at the time of writing). Until then every sign-off figure of the top comes from the fourth
+- The fifth pass to GDS and its whole sign-off run (detailed routing on 12 threads was in round 4,
+  66 violations, at the time of writing). Until then every sign-off figure of the top comes from the fourth
   pass.
 - The reset's path into `u_lite_bridge` (fifth pass, global route: SS setup -435.4 ps, FF
   -204.6 ps). The bridge's 740 cells stand in two groups 165 um apart, and the path crosses between
