@@ -302,7 +302,8 @@ TOP_ECO ?= 1
 top-eco: top-route
 	mkdir -p $(TOP_KEYS) && echo "TOP_ECO=$(TOP_ECO)" > $(TOP_KEYS)/eco_setting
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/eco \
-	  $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_COMMON) flow/bse_top/eco.tcl $(TOP_KEYS)/eco_setting \
+	  $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_COMMON) flow/bse_top/eco.tcl flow/bse_top/clock_balance.tcl \
+	  $(TOP_KEYS)/eco_setting \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-eco-run
 
 # One mode and corner a session: shift and capture (hold, slow corner),
@@ -312,12 +313,12 @@ top-eco: top-route
 TOP_LOGS := $(FLOW_BUILD)/bse_top/logs/asap7/bse_top/base
 # $(call top_eco_step,STEP,CORNER,IN,SPEF,LOG,OUT,DRC,ROUTE,MODE,REPAIR,MARGIN)
 define top_eco_step
-	cd $(FLOW_ROOT) && $(FLOW_ENV) OMP_NUM_THREADS=$(ROUTE_CORES) FLOW_LIB=$(FLOW_ROOT)/flow \
+	cd $(FLOW_ROOT) && $(FLOW_ENV) OMP_NUM_THREADS=$(TOP_ROUTE_CORES) FLOW_LIB=$(FLOW_ROOT)/flow \
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(2).lib" \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_STEP=$(1) ECO_CORNER=$(2) \
 	  ECO_IN=$(3) ECO_SPEF=$(4) ECO_OUT=$(6) ECO_DRC=$(7) ECO_ROUTE=$(8) ECO_SDC=constraints/bse_top_$(9).sdc \
 	  ECO_REPAIR=$(10) ECO_HOLD_MARGIN=$(11) \
-	  openroad -threads $(ROUTE_CORES) -exit -no_init flow/bse_top/eco.tcl \
+	  openroad -threads $(TOP_ROUTE_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 	grep FLW-113 $(5)
 endef
@@ -331,16 +332,30 @@ define top_eco
 	$(if $(filter 1,$(6)),$(call top_eco_step,extract,$(3),$(5),$(basename $(5))_$(1).spef,$(TOP_LOGS)/5_2_eco_$(1)_out.log,,,,$(2)))
 endef
 
+# Port registers to the mean clock arrival first (flow/bse_top/clock_balance.tcl),
+# at the slow corner with the routed database's extraction
+define top_balance
+	$(call top_eco_step,extract,slow,$(1),$(basename $(1))_balance.spef,$(TOP_LOGS)/5_2_eco_balance_in.log,,,,func)
+	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
+	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_slow.lib" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 BAL_IN=$(1) BAL_SPEF=$(basename $(1))_balance.spef \
+	  BAL_OUT=$(2) BAL_SDC=constraints/bse_top_func.sdc BAL_WINDOW_PS=25 BAL_AIM_PS=10 BAL_LATE_PS=30 \
+	  openroad -threads $(TOP_ROUTE_CORES) -exit -no_init flow/bse_top/clock_balance.tcl \
+	  > $(TOP_LOGS)/5_2_eco_balance.log 2>&1 || { tail -20 $(TOP_LOGS)/5_2_eco_balance.log; exit 1; }
+	grep -E 'FLW-117[0-4]' $(TOP_LOGS)/5_2_eco_balance.log | grep -v FLW-1173
+endef
+
 # Test modes take 20 ps of hold margin, which covers their fast corner
 # (shift: -71 ps at SS and -56 ps at FF before repair, runs/top_route.rst)
 top-eco-run:
 ifeq ($(TOP_ECO),0)
 	cp -p $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 else
-	$(call top_eco,shift,shift,slow,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_shift.odb,0,hold,20)
+	$(call top_balance,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_route_eco_balance.odb)
+	$(call top_eco,shift,shift,slow,$(TOP_RESULTS)/5_2_route_eco_balance.odb,$(TOP_RESULTS)/5_2_route_eco_shift.odb,0,hold,20)
 	$(call top_eco,capture,capture,slow,$(TOP_RESULTS)/5_2_route_eco_shift.odb,$(TOP_RESULTS)/5_2_route_eco_capture.odb,0,hold,20)
-	$(call top_eco,slow,flow,slow,$(TOP_RESULTS)/5_2_route_eco_capture.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb,0,all,5)
-	$(call top_eco,fast,flow,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb,1,hold,5)
+	$(call top_eco,slow,flow,slow,$(TOP_RESULTS)/5_2_route_eco_capture.odb,$(TOP_RESULTS)/5_2_route_eco_slow.odb,0,all,10)
+	$(call top_eco,fast,flow,fast,$(TOP_RESULTS)/5_2_route_eco_slow.odb,$(TOP_RESULTS)/5_2_route.odb,1,hold,10)
 endif
 	$(call orfs,bse_top,do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES),$(FLOW_DONT_USE))
 
