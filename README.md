@@ -209,9 +209,13 @@ safe side.
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
   `signoff/pending` with that reason.
 - Mutant survivors that no test can reach at `FINE_MULTS` = 4: the pass queue's tail entry and
-  the bank write-follow interlock, both used only at 8. Two more change no output: an SRAM bank's
-  `ce` stuck at 1 while idle and the sector BIST engine's `done` stuck at 1, which the slower
-  partition engines hide.
+  the bank write-follow interlock, both used only at 8. Three more change no output: an SRAM
+  bank's `ce` stuck at 1 while idle (the extra reads reach no result), and the sector BIST
+  engine's `done` stuck at 1 or a partition BIST engine's `ending` raised early (its
+  `last_address` test inverted). The core ends a memory test only when all six engines report
+  done, and the other engines run the same 256 addresses from the same start, so the finish
+  cycle and the fail flags are unchanged. A trial with that mutant and a stuck bit at address
+  0x5A of a partition bank gave the same fail flags and finish cycle as the unmutated design.
 - `make signoff` from a clean checkout has not been run end to end. On this session's new
   machine the partition was rebuilt from the committed files with `make -f flow.mk panel-views`
   and passed its whole run; the top was rebuilt by its stage targets, with the placement's tail
