@@ -624,3 +624,66 @@ on 3 threads (15:10 to 15:43). At global route: SS setup -79.9 ps (sixth pass -1
 -93.1 ps); 375 tracks of overflow (561) and 764,164 um of wire. The tree stage's SS setup read
 -51.8 ps (-27.2 ps). The change is not committed: it moves the miss rather than removing it, and
 the crossing's hold at FF needs the placed session's margin as well.
+
+
+Seventh pass: clock balance and repair on the routed sixth pass
+---------------------------------------------------------------
+
+The sixth pass's sign-off left port skew as its largest miss (93.0 ps at SS against 45.2 ps).
+Its sink arrivals (``timing/func/SS``) show the cause. The port registers sit on a few groups of
+leaves, each with its own latency, and the tree builder balances none of them against the
+mean arrival of all 7,274 registers (0.546 ns at SS), from which the port budgets count:
+
+=======================================  ==========  ================  ==================
+Port registers                           Registers   Arrival at SS     Cause
+=======================================  ==========  ================  ==================
+``u_dl_bus`` stage 0 and output          1,025       0.477-0.529 ns    short leaves in
+                                                                       the channel
+``u_core/u_ingest/ing_data`` (north)     44          0.635-0.638 ns    behind a BUFx16f
+``u_core/u_fine/u_results`` beats        23          0.586-0.594 ns    long leaf wires
+=======================================  ==========  ================  ==================
+
+The BUFx16f (``max_length14394``) had been put on a level-5 clock net by the placed repair's
+``repair_design`` for wire length. It sits beside two leaves at (318, 297) um and drove three
+more leaves 100 to 150 um away at the north edge, adding 54 ps ahead of them.
+
+``flow/bse_top/clock_balance.tcl`` is a new first session of the ECO stage, on the routed
+database with its own extraction at SS. It moves the leaves behind a repair buffer to the
+nearest level-5 net, adds BUFx2 stages ahead of every leaf whose port registers arrive over
+25 ps early (until they are within 10 ps of the mean), and puts a BUFx24 halfway along the wire
+to far leaves that are over 30 ps late. Its own figures (the input's SPEF, so new and moved nets
+count without wire):
+
+=====================================  ==========  =====================  ==================
+Step                                   Mean        Port registers         Over 45.2 ps
+=====================================  ==========  =====================  ==================
+sixth pass, routed                     544.1 ps    477.0-638.4 ps         773 early, 73 late
+three north leaves moved to            543.2 ps    477.0-601.1 ps         813 early, 32 late
+``clkbuf_5_14_0``
+256 BUFx2 stages on 90 leaves          554.5 ps    547.8-601.1 ps         10 late
+one BUFx24 ahead of five far leaves    553.8 ps    547.8-601.1 ps         10 late
+=====================================  ==========  =====================  ==================
+
+The estimate at FF on the same database read 15 registers late by up to 53 ps (leaves of
+``clkbuf_5_27_0`` and ``max_length14394``), since the wire delay ahead of a far leaf does not
+shrink with the cells' at the fast corner. That is what the BUFx24 is for. Its effect, and that
+of the moved leaves, can only be judged from the routed result.
+
+The four repair sessions then ran on the balanced database (``eco.tcl``, hold margins 20 ps in
+shift and capture, 10 ps in the flow constraints):
+
+==================  ===================================  ==================================
+Session             Input (own extraction)               Repair
+==================  ===================================  ==================================
+shift, SS, hold     hold -46.5 ps (TNS -1,324.7 ps)      413 buffers, +20.0 ps
+capture, SS, hold   hold -20.4 ps (TNS -53.9 ps)         387 buffers, +20.0 ps
+flow, SS            setup -76.0 ps (TNS -2,612.1 ps),    153 buffers and 6 resized for 184
+                    hold -6.9 ps, 184 slew violations    slew, 241 resized for setup (229
+                                                         Vt swaps), 78 hold buffers
+flow, FF            setup +143.6 ps, hold -21.1 ps       1,057 hold buffers on 945 endpoints,
+                    (TNS -888.6 ps)                      +10.0 ps
+==================  ===================================  ==================================
+
+The later stage of the downlink registers' clock costs hold on their inputs at FF, hence the
+fast session's buffers. The detailed router then took every net without wires (balance,
+sessions and the five nets of the router's markers) in one run, 12 threads.

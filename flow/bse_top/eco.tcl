@@ -239,7 +239,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement
+# The same reach as the placed sessions: at the default, nine of the fast
+# session's hold buffers at the downlink inputs found no site (DPL-0036)
+detailed_placement -max_displacement {60 40}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
