@@ -305,3 +305,26 @@ now reads the rebuilt partition's whole run and fails only on its stale row, whi
 ``goals`` has no bench figure in a run without ``bench``; the whole run's ``bench`` measured
 2,347 cycles as before. ``mutants`` passes with five survivors noted by the tool, the four of
 the fourth pass and a partition BIST engine's ``ending`` raised early (README, open items).
+
+Own checks on the sixth pass's final databases (``make own-checks``, run once the rest above had
+finished, with the sign-off folder of the sixth pass's run as the flat timing's parasitics):
+
+=======================  ===================================================  ======
+Check                    Figure                                               Result
+=======================  ===================================================  ======
+four_state_reset         no unknown control output after either reset         pass
+scan_shift               40 of 40 chains shifted (7,260 top scan flops)       pass
+bist_gate                23 of 23 SRAMs exercised, no error                   pass
+slvt_share               top 0.363% of 42,477 cells                           pass
+hold_buffer_share        top 5.380% of cell area (4,613 hold buffers)         pass
+shift_ir                 top worst 0.909% against 1.7%                        pass
+shift_phase_spacing      phases 4.767 ns apart at SS, 4.853 ns at FF          pass
+flat_timing              func SS setup -131 ps (24 endpoints), func FF hold   miss
+                         -12 ps (42); shift hold -5 ps SS, -13 ps FF;
+                         capture hold -1 ps SS, -21 ps FF
+top_own_utilization      21.3% against 52%                                    miss
+=======================  ===================================================  ======
+
+Flat timing improved on every figure from the fourth pass (func setup -233 ps, hold -139 ps,
+capture setup -2,755 ps), and its misses are those of sign-off's top run: the downlink crossing
+in setup at SS and the downlink and scan inputs in hold at FF.
