@@ -26,40 +26,38 @@ The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` ga
 partition rebuilt from the committed files (RTL be77441, the rank list change included), with
 every figure within the record ([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)).
 
-The top, and so the design, is not signed off. Its latest whole sign-off run is the fourth pass's
-(flow aa7de6a, RTL be77441, [signoff_top_whole](runs/signoff_top_whole.rst)): SIGNOFF FAIL with
-17 checks passed and the misses listed in [signoff/pending](signoff/pending), each with its
-figure. The fifth pass (flow 32aca62, RTL be77441, record
-[top_route](runs/top_route.rst)) rebuilt the top from synthesis on a new machine with fixes for
-those misses in the stages that cause them: a buffer tree for `scan_en` and the other nets of many
-loads in place of the placer's serial chains, a buffer at each top-level scan port, no orphan
-buffers after the chains are stitched again, the partition clock stages spread along their way
-instead of stacked at the hub, a keep-out beside the clock pins, and hold repair in every mode and
-corner before global routing. At the tree stage every session met hold and capture setup was
-+50.1 ps (fourth pass at sign-off: -2.674 ns), but global routing read SS setup -435.4 ps on the
-reset's path into the AXI4-Lite bridge, whose cells the placer had split between the spine and
-the strip, 165 um apart; the trees from 128 loads lengthened that path (-174.4 ps from 200
-loads). The fifth pass's detailed routing ended with the session's machine time in its round 4
-(22 violations), so it has no routed database.
+The top, and so the design, is not signed off. Its latest whole sign-off run is the sixth pass's
+(flow ca983bf, RTL be77441, partition 55223d0, no repair on the routed database,
+[signoff_top_whole](runs/signoff_top_whole.rst)). The run itself was ended with the machine's
+session before its last five checks, four of which were then run on the same database. Of the
+28 checks that the run reported, 19 passed (lvs, gatesim, equiv, rtl, crossings, placement,
+macros, grid, power, sdc, corners, parasitics, constrained, exceptions and the rest) and 3 were
+not applicable, while `structure` and `ir` failed only on their stale pending rows. Of the four
+run again, `drc` and `mutants` passed and `levels` failed only on its stale row. Those three rows
+were removed. These are open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-The sixth pass (flow ca983bf, RTL be77441, record [top_route](runs/top_route.rst)) puts the
-AXI4-Lite slave and bridge in a region at the south end of the strip with their pins below it,
-builds the trees from 200 loads with each branch level within twice the span of the level below,
-and lets new cells of the per-mode repair join their load's group. At global route it reads SS
-setup -102.6 ps (TNS -392.9 ps) and FF hold -9.4 ps (TNS -76.0 ps), with 561 tracks of
-overflow: the bridge's path is gone, and the worst paths are now downlink bits whose crossing over
-a partition CUGR put on M3. Detailed routing (3 h 37 min on 12 threads) left 10 markers, all
-M5 end-of-line keep-outs at the south partitions' ingest pins; the fourth pass's M4 and M7
-spacings are gone. The flow's own report on the final database (its SPEF, func, one corner a
-session) reads SS setup -116.1 ps on a single endpoint (downlink bit 388), SS hold -4.1 ps and
-FF hold -16.3 ps (TNS -334.1 ps, downlink inputs); fourth pass at sign-off: -163.2 ps and
--138.6 ps. Its whole sign-off run had no verdict yet at the time of writing (drc, levels, goals
-and record still running); of the 28 checks reported, 19 passed, 3 were not applicable, `structure` and `ir` failed only
-on their stale pending rows (both removed: undriven inputs gone, VDD drop within 1.7%), and
-`slack` (func SS setup -102.6 ps on one endpoint, FF hold -21.2 ps, capture hold about -25 ps),
-`electrical` (slew), `clocks` (port skew 93.0 ps against 45.2 ps) and `routing` (the 10 markers)
-are open ([signoff_top_whole](runs/signoff_top_whole.rst), [signoff/pending](signoff/pending)).
-The figures in [runs/signoff.csv](runs/signoff.csv) are the third pass's recording run.
+- `slack`: func SS setup -102.6 ps on one endpoint (downlink bit 388, whose crossing over a
+  partition was routed on M3), func FF hold -21.2 ps on 185 downlink inputs, shift hold -5.5 ps,
+  capture hold about -25 ps;
+- `electrical`: slew on 192 pins at SS;
+- `clocks`: port skew 93.0 ps against 45.2 ps;
+- `routing`: 10 M5 end-of-line keep-outs at the south partitions' ingest pins;
+- `goals`: the locked latency limit is the figure for 8 fine multiplies (below).
+
+No recording run has been completed since the third pass, whose figures
+[runs/signoff.csv](runs/signoff.csv) still holds. The own checks on the sixth pass's final
+databases pass except flat timing (func SS setup -131 ps, FF hold -12 ps) and the top's own-area
+utilization (21.3%).
+
+The seventh pass ([top_route](runs/top_route.rst)) is the ECO stage on the sixth pass's routed
+database (flow 7d310cb and 741baa9). Its first session, `flow/bse_top/clock_balance.tcl`,
+brings the port registers to the mean clock arrival: BUFx2 stages ahead of the downlink bus's
+early leaves, the north ingest leaves moved off a repair buffer that stood on a clock net, and a
+BUFx24 ahead of five far leaves. On its own extraction the port registers went from 477.0-638.4
+ps to 547.8-601.1 ps around a mean of 553.8 ps at SS. The four repair sessions followed (shift
+and capture hold, slew, setup and hold at SS, hold at FF), and the detailed router was routing
+their 4,600 nets over the whole die at the time of writing. Fill, GDS, the recording run and the
+own checks follow it in the same chain, so none of their figures is in this commit.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
@@ -131,6 +129,14 @@ Each figure names its run and commit.
 | Top, func, CUGR global route, sixth pass | setup 0 at SS, hold 0 | -102.6 ps SS setup (TNS -392.9 ps), +51.0 ps FF setup, -9.4 ps FF hold, 561 tracks over | `top_route` sixth pass, ca983bf |
 | Top detailed routing, sixth pass | 0 violations | 10 after 8 rounds (M5 end-of-line keep-outs at the south partitions' ingest pins) | `top_route` sixth pass, ca983bf |
 | Top, func, final database, flow's report (not sign-off), sixth pass | setup 0 at SS, hold 0 | -116.1 ps SS setup (one endpoint), -4.1 ps SS and -16.3 ps FF hold (downlink inputs) | `top_route` sixth pass, ca983bf |
+| Top, every mode, SS setup and FF hold (extracted, no ECO), sixth pass | 0 | func -102.6 ps setup (one endpoint), -21.2 ps FF hold (185 downlink inputs); shift hold -5.5 ps SS; capture hold about -25 ps | whole top run, ca983bf |
+| Top port skew, sixth pass | 45.2 ps | 93.0 ps SS, 87.6 ps TT, 85.4 ps FF | whole top run, ca983bf |
+| Top static IR, DRC, LVS (traced), sixth pass | 1.7%, clean | IR passed; DRC passed (deck on 272 of 1,360 windows, 146,479 markers in 18 rules that stock blocks break too not judged); LVS passed | whole top run and rest run, ca983bf |
+| Top SLVT share, hold buffers, full-toggle shift IR, sixth pass | 25%, 8%, 1.7% | 0.363%, 5.380%, 0.909% | own checks on the final top, ca983bf |
+| Scan shift, BIST gate, shift-phase spacing, sixth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.767 ns | own checks on the final top, ca983bf |
+| Flat timing, sixth pass | 0 | func SS setup -131 ps, FF hold -12 ps; shift hold -13 ps FF; capture hold -21 ps FF | `check-flat_timing`, ca983bf |
+| Top own-area utilization, sixth pass | 52% | 21.3% | `check-top_own_utilization`, ca983bf |
+| Top port registers after the clock balance (ECO's own extraction, new nets without wire), seventh pass | within 45.2 ps of the mean | 547.8-601.1 ps around 553.8 ps at SS (was 477.0-638.4 ps) | `top_route` seventh pass, 7d310cb |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -162,48 +168,40 @@ safe side.
   the `rtl` register pairing, placement, macros, grid, power, LVS (traced), DRC, crossings, SDC,
   corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
   exceptions checks.
-- Own checks passing on the fourth pass's final top: four-state reset, scan shift (40 of 40
-  chains), BIST gate (23 SRAMs), SLVT share (0.342%), hold-buffer share (4.628%), full-toggle
-  shift IR (0.909%) and shift-phase spacing (4.737 ns at SS).
+- Own checks passing on the sixth pass's final top: four-state reset, scan shift (40 of 40
+  chains), BIST gate (23 SRAMs), SLVT share (0.363%), hold-buffer share (5.380%), full-toggle
+  shift IR (0.909%) and shift-phase spacing (4.767 ns at SS).
+- The top's static IR, `structure` and `levels` pass in the sixth pass's run, and DRC passes
+  without the fourth pass's M7.W.3 markers.
 
 ### Open
 
-- The sixth pass's whole sign-off run and own checks (routed with 10 markers; fill, GDS and
-  the run with `--record` were going on at the time of writing). Until that run,
-  every sign-off figure of the top comes from the fourth pass.
-- Downlink bits over the partitions (sixth pass, global route: SS setup -102.6 ps on
-  `u_dl_bus/stage0_data[388]`, four more bits under -15 ps): CUGR routes the 166 um crossing on
-  M3, M4 and M6 instead of M7, and the BUFx2 port buffer's wire takes 300 ps. A layer range for
-  the crossing nets or a stronger port buffer is not yet in the flow.
-- The reset tree's path into `u_core/u_fine/u_sequencer` (sixth pass, global route -51.1 ps,
-  trial -162.2 ps): the branch span limit shortened it; the rest is the launch register's late
-  clock.
-- The group rule and the legalizer's reach are in the placed repair sessions, not yet in the
-  routed ECO's legalization.
-- Repair on the routed top. The ECO stage (`top-eco`) is unchanged; the fifth pass moved the
-  per-mode hold repair ahead of global routing, so that what is left for it should be small, but
-  its detailed routing over the whole die (25 minutes for 30% of a round on the third pass) is
-  still the obstacle.
-- Fourth pass misses without repair, with their fifth-pass fixes still to be measured at
-  sign-off: func SS setup -163.2 ps, func hold -138.6 ps FF (AXI4-Lite crossings), shift hold
-  -96.1 ps SS, capture hold -118.1 ps SS, capture setup -2.674 ns SS (the `scan_en` chain).
-- Slew: 192 pins over 0.32 ns at SS on the fourth pass; 12 scan ports without a buffer (buffered in
-  the fifth pass).
-- Clock port skew in func: 93.0 ps against 45.2 ps at SS in the sixth pass's run (860 of 1,431
-  port registers over, the ingest data registers latest); the tree builder does not balance the
-  port registers, and no fix is in the flow yet.
-- Top static IR: passes in the sixth pass's run (the fourth pass's VDD 1.95% at the clock hub
-  is gone with the partition clock stages spread).
+- The seventh pass (ECO on the sixth pass's routed database) was in detailed routing at the time
+  of writing; its fill, GDS, recording run and own checks follow in the same chain. Until then
+  every sign-off figure of the top comes from the sixth pass.
+- Downlink bits over the partitions (sixth pass, sign-off: SS setup -102.6 ps on
+  `u_dl_bus/stage0_data[388]`): CUGR routes the 166 um crossing on M3, M4 and M6 instead of M7,
+  and the BUFx2 port buffer's wire takes 300 ps. A layer range for the crossing nets is not in
+  the flow; a stronger port buffer moved the miss to `s_axis_tlast` in a trial. The clock balance
+  of the seventh pass clocks those registers about 60 ps later, which is in their favour.
+- Hold at FF on the downlink inputs (sixth pass: -21.2 ps on 185 endpoints). The seventh pass's
+  fast session added 1,057 hold buffers at a 10 ps margin.
+- Clock port skew (sixth pass: 93.0 ps against 45.2 ps at SS, 85.4 ps at FF). The seventh
+  pass's balance session answers it; on the sixth pass's extraction the estimate at FF still had
+  15 registers up to 53 ps late (far leaves of `clkbuf_5_27_0` and of a repair buffer), whose
+  fixes can only be judged on the routed result. The tree builder itself balances no port
+  registers, so a rebuilt top needs the same session.
+- Slew: 192 pins over 0.32 ns at SS on the sixth pass (worst
+  `u_core/u_fine/u_sequencer/wgt_data[88]/D`); the seventh pass's slow session buffered 184.
+- Flat timing (sixth pass): func SS setup -131 ps, FF hold -12 ps, shift and capture hold down
+  to -21 ps at FF, the same places as sign-off's misses.
+- A full top pass takes about 5 hours (3 h 37 min of it in detailed routing on 12 threads), and
+  an ECO's detailed routing reruns the whole die (seventh pass: round 0 took 1 h 30 min).
 - Routing: 10 end-of-line keep-outs on M5 on the same five ingest broadcast nets at the south
   partitions' pins in every pass. The fourth pass's M4 spacing at `u_panel3` and its two M7
   spacings beside the `scan_clk` pin are gone in the sixth pass's router report (the pin placer
   keeps 2 um from the clock pins).
-- Sign-off's `structure`: four placement buffers with undriven inputs on the fourth pass, traced
-  to the chains' second stitching and removed in the fifth pass.
-- `levels` and `record`: the rebuilt partition's whole run (PASS) has not yet been read by a whole
-  top run, and `runs/signoff.csv` holds the third pass's figures.
-- Flat timing across the hierarchy fails with the same misses (fourth pass).
-- The top's own-area utilization (R17): 21.0% on the final database against 52%, which no
+- The top's own-area utilization (R17): 21.3% on the sixth pass's final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
@@ -222,7 +220,10 @@ safe side.
   (steps 3_4 and 3_5) rerun by hand on the stored global placement after each change of the
   pre-resize hook, and its stage key written after it. The sixth pass ran the floorplan and
   global placement through ORFS's step targets and the tail after the hook's commit, then wrote
-  the key the same way.
+  the key the same way. The seventh pass's routed fast session was rerun by hand after the
+  legalizer change in `eco.tcl` (its placed branch is unchanged), and the keys of the tree and
+  ECO stages were written after it in the same way.
+- `runs/signoff.csv` holds the third pass's figures until the seventh pass's recording run.
 
 ## Tools
 
