@@ -159,6 +159,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 561
      - n/a
      - 6,251
+   * - ``top_route`` 6 final
+     - be77441
+     - sign-off, no ECO
+     - -102.6
+     - -102.6
+     - -21.2
+     - 561
+     - 10
+     - 6,251
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -175,4 +184,6 @@ func slack on the final database (whole top run, ``signoff_top_whole.rst``), its
 global route, the router's count after twenty rounds and the flow's final cell area.
 ``top_route`` 4 gives the same for the fourth pass (eight rounds of detailed routing).
 ``top_route`` 5 is the fifth pass (flow 32aca62) at global route, with CUGR's parasitics and the
-cell area of the tree stage's report. ``top_route`` 6 is the sixth pass (flow ca983bf) read the same way.
+cell area of the tree stage's report. ``top_route`` 6 is the sixth pass (flow ca983bf) read the same way;
+``top_route`` 6 final gives its sign-off func slack on the final database (``signoff_top_whole.rst``), the
+router's count after eight rounds and the top's own cell area from ``check-top_own_utilization``.
