@@ -687,3 +687,14 @@ flow, FF            setup +143.6 ps, hold -21.1 ps       1,057 hold buffers on 9
 The later stage of the downlink registers' clock costs hold on their inputs at FF, hence the
 fast session's buffers. The detailed router then took every net without wires (balance,
 sessions and the five nets of the router's markers) in one run, 12 threads.
+
+The first run of the fast session stopped in its legalization: nine hold buffers at the downlink
+inputs found no site at the default reach (``DPL-0036``). The routed sessions now legalize with
+the placed sessions' reach of 60 by 40 um (``eco.tcl``), and the fast session was run again by
+hand on the slow session's database; its placed branch is unchanged. It added the same
+1,057 hold buffers, and the detailed router took 2,508 nets left by the earlier sessions and
+2,106 of its own, keeping 41,636 routed nets as they were. On 12 threads its round 0 took
+1 h 30 min and ended with 5,145 violations (peak about 25 GB), round 1 took 1 h 40 min and left
+151, and rounds 2 to 4 left 123, 68 and 65. Round 5 was running at the time of this record, so
+the pass has no routed result, sign-off run or own checks here; the chain (extraction, fill,
+GDS, the recording run and the own checks) goes on behind it.
