@@ -177,7 +177,8 @@ safe side.
 ### Open
 
 - The seventh pass (ECO on the sixth pass's routed database) was in detailed routing at the time
-  of writing; its fill, GDS, recording run and own checks follow in the same chain. Until then
+  of writing (65 violations after round 4, from 5,145 after round 0); its fill, GDS, recording
+  run and own checks follow in the same chain. Until then
   every sign-off figure of the top comes from the sixth pass.
 - Downlink bits over the partitions (sixth pass, sign-off: SS setup -102.6 ps on
   `u_dl_bus/stage0_data[388]`): CUGR routes the 166 um crossing on M3, M4 and M6 instead of M7,
