@@ -695,6 +695,6 @@ hand on the slow session's database; its placed branch is unchanged. It added th
 1,057 hold buffers, and the detailed router took 2,508 nets left by the earlier sessions and
 2,106 of its own, keeping 41,636 routed nets as they were. On 12 threads its round 0 took
 1 h 30 min and ended with 5,145 violations (peak about 25 GB), round 1 took about as long and left
-151, and rounds 2 to 4 left 123, 68 and 65. Round 5 was running at the time of this record, so
+151, and rounds 2 to 5 left 123, 68, 65 and 65. Round 6 was running at the time of this record, so
 the pass has no routed result, sign-off run or own checks here; the chain (extraction, fill,
 GDS, the recording run and the own checks) goes on behind it.

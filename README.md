@@ -177,7 +177,7 @@ safe side.
 ### Open
 
 - The seventh pass (ECO on the sixth pass's routed database) was in detailed routing at the time
-  of writing (65 violations after round 4, from 5,145 after round 0); its fill, GDS, recording
+  of writing (65 violations after rounds 4 and 5, from 5,145 after round 0); its fill, GDS, recording
   run and own checks follow in the same chain. Until then
   every sign-off figure of the top comes from the sixth pass.
 - Downlink bits over the partitions (sixth pass, sign-off: SS setup -102.6 ps on
