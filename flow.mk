@@ -244,7 +244,7 @@ top-cts: top-place
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/cts \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_COMMON) \
 	  flow/bse_top/clock_hub.tcl flow/sram_clock_detach.tcl flow/bse_top/post_cts.tcl flow/post_cts.tcl flow/report_stage.tcl \
-	  flow/bse_top/eco.tcl flow/read_corner.tcl \
+	  flow/bse_top/eco.tcl flow/bse_top/clock_balance.tcl flow/read_corner.tcl \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory top-cts-run
 
 # After the tree, one mode and corner a session repairs the placed design
@@ -255,24 +255,78 @@ top-cts: top-place
 # clocks to these sessions (constraints/bse_top.sdc). The router then routes
 # the repaired design once.
 # $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN)
+# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN[,SPEF]): SPEF, when
+# given, times the session in place of the placement's estimate
 define top_placed
 	mkdir -p $(TOP_LOGS)
 	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(3).lib" \
 	  ECO_STEP=placed ECO_CORNER=$(3) ECO_IN=$(4) ECO_OUT=$(5) ECO_SDC=constraints/bse_top_$(2).sdc \
-	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) \
+	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
 	grep -E 'FLW-113[0-9]' $(TOP_LOGS)/4_2_repair_$(1).log
 endef
 
+# The port registers are brought to the mean clock arrival first
+# (flow/bse_top/clock_balance.tcl), timed on the session's own global
+# routes, since the placement's estimate does not show the spread that the
+# routed tree had (sixth pass: 477 to 638 ps against a mean of 546 ps).
+TOP_GRT_ARGS := $(shell sed -n 's/^export GLOBAL_ROUTE_ARGS *= *//p' $(FLOW_ROOT)/flow/bse_top/config.mk)
+# $(call top_grt_estimate,DB,SPEF,LOG): a global route of DB (CUGR, as the
+# global routing stage) and its estimate written as SPEF, with the port
+# registers' arrivals in the log
+define top_grt_estimate
+	mkdir -p $(TOP_LOGS)
+	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
+	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_slow.lib" \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" \
+	  BAL_IN=$(1) BAL_SPEF=$(2) BAL_OUT=$(2) BAL_SDC=constraints/bse_top_func.sdc \
+	  BAL_WINDOW_PS=25 BAL_AIM_PS=10 BAL_LATE_PS=30 BAL_ESTIMATE=1 \
+	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/clock_balance.tcl \
+	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	grep -E 'FLW-1171' $(3)
+endef
+
+define top_placed_balance
+	$(call top_grt_estimate,$(1),$(basename $(2))_grt.spef,$(TOP_LOGS)/4_2_balance_in.log)
+	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
+	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_slow.lib" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  BAL_IN=$(1) BAL_SPEF=$(basename $(2))_grt.spef BAL_OUT=$(2) BAL_SDC=constraints/bse_top_func.sdc \
+	  BAL_WINDOW_PS=25 BAL_AIM_PS=10 BAL_LATE_PS=30 \
+	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/clock_balance.tcl \
+	  > $(TOP_LOGS)/4_2_balance.log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_balance.log; exit 1; }
+	grep -E 'FLW-117[0-4]' $(TOP_LOGS)/4_2_balance.log | grep -v FLW-1173
+endef
+
+# The test modes' hold sessions use the placement's estimate with 20 ps of
+# margin (sixth pass, routed: shift -5.5 ps at SS). The flow constraints'
+# sessions are timed on a global route of their input: on the sixth pass
+# the placement's estimate read downlink bit 388 at +83.8 ps where its
+# route over a partition gave -102.6 ps, and the downlink inputs' hold at
+# FF went from the session's +10 ps to -21.2 ps after routing, their wires
+# being faster on M6 and M7 than the estimate's 32 ohm/um
+# (runs/top_route.rst). At FF the margin is 15 ps; with the placement's
+# estimate, 30 ps there asked for over 10,000 buffers (RSZ-0060). A
+# session's new nets have no parasitics in its SPEF, so its repair reads
+# them as ideal wires: after the slow session had met setup on its
+# estimate, the global route of the eighth pass read -154.3 ps at SS on a
+# broadcast net that the session had buffered (wgt_data[36]). The slow
+# session therefore runs again on a new estimate after the fast one
+# (slow2), which also sees the fast session's hold buffers at SS.
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
-	$(call top_placed,shift,shift,slow,$(TOP_RESULTS)/4_1_cts_tree.odb,$(TOP_RESULTS)/4_2_repair_shift.odb,hold,20)
+	$(call top_placed_balance,$(TOP_RESULTS)/4_1_cts_tree.odb,$(TOP_RESULTS)/4_2_balance.odb)
+	$(call top_placed,shift,shift,slow,$(TOP_RESULTS)/4_2_balance.odb,$(TOP_RESULTS)/4_2_repair_shift.odb,hold,20)
 	$(call top_placed,capture,capture,slow,$(TOP_RESULTS)/4_2_repair_shift.odb,$(TOP_RESULTS)/4_2_repair_capture.odb,hold,20)
-	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10)
-	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_cts.odb,hold,10)
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_capture_grt.spef,$(TOP_LOGS)/4_2_repair_slow_in.log)
+	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10,$(TOP_RESULTS)/4_2_repair_capture_grt.spef)
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,$(TOP_LOGS)/4_2_repair_fast_in.log)
+	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,15,$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
+	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_cts.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)
 
 top-grt: top-cts
@@ -291,8 +345,13 @@ top-route: top-grt
 
 # The detailed router's own result is kept as 5_2_route_drt.odb; the ECO
 # writes 5_2_route.odb from it, and fill follows.
+# Five rounds (0 to 4), over the eight of flow/bse_top/config.mk: on the
+# sixth pass rounds 5 to 7 took about 55 minutes and left 10 of round 4's 12
+# violations, all end-of-line keep-outs at partition pins that every pass
+# has left (runs/top_route.rst).
+TOP_ROUTE_ROUNDS := 5
 top-route-run:
-	$(call orfs,bse_top,do-5_2_route,$(TOP_ROUTE_CORES),$(FLOW_DONT_USE))
+	$(call orfs,bse_top,do-5_2_route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS),$(TOP_ROUTE_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 	cp -p $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
 

@@ -643,8 +643,9 @@ Port registers                           Registers   Arrival at SS     Cause
 ``u_core/u_fine/u_results`` beats        23          0.586-0.594 ns    long leaf wires
 =======================================  ==========  ================  ==================
 
-The BUFx16f (``max_length14394``) had been put on a level-5 clock net by the placed repair's
-``repair_design`` for wire length. It sits beside two leaves at (318, 297) um and drove three
+The BUFx16f (``max_length14394``) had been put on a level-5 clock net for wire length. This
+record first named the placed repair's ``repair_design`` as its source; the eighth pass found it
+already in the tree stage's own database (``4_1_cts_tree.odb``), before any placed session. It sits beside two leaves at (318, 297) um and drove three
 more leaves 100 to 150 um away at the north edge, adding 54 ps ahead of them.
 
 ``flow/bse_top/clock_balance.tcl`` is a new first session of the ECO stage, on the routed

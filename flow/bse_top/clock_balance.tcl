@@ -13,7 +13,7 @@
 # the period of that mean (45.2 ps). The sixth pass's tree clocked the
 # downlink bus registers in the channel at 0.477 to 0.504 ns against a
 # mean of 0.546 ns at SS, and the north ingest registers at 0.638 ns behind
-# a BUFx16f that the placed repair had put on a clock net for wire length
+# a BUFx16f that the tree stage had put on a clock net for wire length
 # (runs/top_route.rst). Here:
 #   1. leaves fed by a buffer that a repair put on the clock network
 #      (max_length*) move to the nearest level-5 net when it is nearer;
@@ -27,6 +27,17 @@
 # skew; the repair sessions that follow (eco.tcl) see the new arrivals.
 # Changed nets lose their wires and get new guides from incremental global
 # routing; the detailed router of the last ECO session routes them.
+#
+# BAL_ESTIMATE = 1 makes a session of its own that writes BAL_SPEF from a
+# global route's estimate and reports the port registers' arrivals: on the
+# tree stage's placed database, ahead of the repair sessions (flow.mk,
+# top-cts), the design is first routed globally as the flow's global
+# routing step does (CUGR, the platform's layer settings); a database of
+# the global routing stage is reported with its own routes. With that
+# estimate loaded, the first inserted stage stopped the session (EST-0104,
+# inconsistent parasitics state), so the balance itself reads the SPEF in
+# the next session, as on the routed database. A database without wires
+# gets no incremental routing: the global routing stage routes it whole.
 foreach name {BAL_IN BAL_SPEF BAL_OUT BAL_SDC BAL_WINDOW_PS BAL_AIM_PS BAL_LATE_PS MACRO_LIBS PLATFORM_DIR PROJECT_ROOT
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)]} {
@@ -41,8 +52,32 @@ set ::clock_tree_built 1
 set ::flow_one_corner 1
 read_sdc $::env(BAL_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(BAL_SPEF)
 set block [ord::get_db_block]
+if {[info exists ::env(BAL_ESTIMATE)] && $::env(BAL_ESTIMATE)} {
+    if {![info exists ::env(GLOBAL_ROUTE_ARGS)] || ![info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+        error "clock_balance.tcl: GLOBAL_ROUTE_ARGS and MIN_CLK_ROUTING_LAYER are needed for BAL_ESTIMATE"
+    }
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    # A database of the global routing stage keeps its routes
+    if {![grt::have_routes]} {
+        pin_access
+        global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    if {![grt::have_routes]} {
+        error "clock_balance.tcl: global routing left no routes"
+    }
+    estimate_parasitics -global_routing -spef_file $::env(BAL_SPEF)
+} else {
+    read_spef $::env(BAL_SPEF)
+}
+# A database without wires (the tree stage's) gets no incremental routing
+set placed_db 1
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set placed_db 0
+        break
+    }
+}
 set window [expr {$::env(BAL_WINDOW_PS) * 1e-12}]
 set aim [expr {$::env(BAL_AIM_PS) * 1e-12}]
 set stage_master BUFx2_ASAP7_75t_R
@@ -138,13 +173,18 @@ proc report_ports {label} {
         $label [expr {$mean * 1e12}] [expr {$lo * 1e12}] [expr {$hi * 1e12}] $low $high]
 }
 report_ports "before"
+if {[info exists ::env(BAL_ESTIMATE)] && $::env(BAL_ESTIMATE)} {
+    exit
+}
 
-global_route -start_incremental
+if {!$placed_db} {
+    global_route -start_incremental
+}
 set changed_nets [dict create]
 set new_insts {}
 
 # 1. Leaves behind a repair buffer
-# The placed repair put a BUFx16f (max_length*) on a level-5 clock net, and
+# The tree stage puts a BUFx16f (max_length*) on a level-5 clock net, and
 # leaves 100 um from it stood 90 ps past the mean. Each such leaf is moved
 # to the nearest level-5 net that no repair buffer feeds.
 set level5 {}
@@ -342,8 +382,12 @@ foreach net [dict values $changed_nets] {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 1174 "[llength $new_insts] delay stages added; [dict size $changed_nets] nets to route again"
-global_route -end_incremental
+if {$placed_db} {
+    utl::info FLW 1174 "[llength $new_insts] delay stages added; [dict size $changed_nets] nets changed"
+} else {
+    utl::info FLW 1174 "[llength $new_insts] delay stages added; [dict size $changed_nets] nets to route again"
+    global_route -end_incremental
+}
 global_connect
 report_ports "after"
 write_db $::env(BAL_OUT)

@@ -10,9 +10,10 @@
 # ECO_STEP = extract extracts ECO_IN into ECO_SPEF and reports its slack,
 # in a session of its own; ECO_STEP = repair reads that SPEF and repairs.
 # ECO_STEP = placed repairs the database of the tree stage, before global
-# routing, with the placement's parasitic estimate (no SPEF, no router
-# report, no routing): the same sessions then leave the routed database
-# only what the routes change.
+# routing, with the placement's parasitic estimate or, where ECO_SPEF is
+# given, a global route's estimate (no router report, no routing): the
+# same sessions then leave the routed database only what the routes
+# change.
 # After extract_parasitics in the same session the detailed router reads
 # the routed wires wrongly: on the partition, with six nets to reroute,
 # its round 0 reached 361,470 violations after an extraction and 123
@@ -90,16 +91,39 @@ if {$::env(ECO_STEP) eq "extract"} {
     exit
 }
 set block [ord::get_db_block]
+# A placed session with ECO_SPEF set (not empty) is timed from that SPEF, a
+# global route's estimate (flow.mk, top_grt_estimate); its new cells' nets
+# then have no parasitics
+set placed_spef [expr {$placed_step && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
 if {$placed_step} {
-    estimate_parasitics -placement
+    if {$placed_spef} {
+        read_spef $::env(ECO_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
     slack_line "placed, $::env(ECO_CORNER)"
     set repair_all [expr {$::env(ECO_REPAIR) eq "all"}]
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
+    # The clock network is the tree stage's and the balance session's. A
+    # repair buffer on a level-5 clock net (max_length14394, a BUFx16f that
+    # the tree stage leaves) made three north leaves 90 ps late on the sixth
+    # pass (runs/top_route.rst), so these sessions hold every clock net and
+    # add none.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    utl::info FLW 1155 "[llength $held] clock nets held"
     if {$repair_all} {
-        repair_design
+        # The sixth pass's routed database had 192 pins over the slew limit
+        # at SS after a placed repair without margin (runs/top_route.rst)
+        repair_design -slew_margin 20 -cap_margin 20
         repair_timing -setup -setup_margin 0
     }
     set hold_before [sta::worst_slack_cmd min]
@@ -109,6 +133,9 @@ if {$placed_step} {
         utl::info FLW 1137 [format "hold pass %d: %.1f ps" $pass [expr {$hold_after * 1e12}]]
         if {$hold_after * 1e12 >= $::env(ECO_HOLD_MARGIN) || $hold_after <= $hold_before} break
         set hold_before $hold_after
+    }
+    foreach net $held {
+        $net setDoNotTouch 0
     }
     # A new cell joins the placement group of a cell it drives, so that the
     # legalizer may put it beside its load inside a region
@@ -150,7 +177,9 @@ if {$placed_step} {
     }
     check_placement -verbose
     global_connect
-    estimate_parasitics -placement
+    if {!$placed_spef} {
+        estimate_parasitics -placement
+    }
     utl::info FLW 1138 "[dict get $kinds new] cells new, [dict get $kinds resized] resized"
     slack_line "repaired, $::env(ECO_CORNER)"
     write_db $::env(ECO_OUT)
