@@ -225,9 +225,51 @@ foreach inst [$block getInsts] {
 }
 report_ports "leaves moved"
 
+# 1b. Stages of an earlier session ahead of leaves that are now late
+# A stage's input wire is the old leaf wire, whose parasitics the session's
+# SPEF ties to the leaf's pin: once the stage stands there, that wire's
+# delay is no longer counted, and the leaf reads early by it. On the eighth
+# pass the north ingest leaves took three or four stages in one session
+# and stood 57 ps past the mean at global route (runs/top_route.rst). So
+# the sessions run again on new estimates (flow.mk, BAL_ROUNDS and
+# BAL_STAGES per session), and a leaf past the mean by more than the aim
+# loses the stage next to it.
+set rounds [expr {[info exists ::env(BAL_ROUNDS)] ? $::env(BAL_ROUNDS) : 3}]
+set max_stages [expr {[info exists ::env(BAL_STAGES)] ? $::env(BAL_STAGES) : 4}]
+set mean [mean_arrival]
+set removed 0
+dict for {leaf pins} [leaves] {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin]}]
+    }
+    if {$sum / [llength $pins] <= $mean + $aim} continue
+    set inst [$block findInst $leaf]
+    set in_net [[$inst findITerm A] getNet]
+    set stage NULL
+    foreach iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbal_* [[$iterm getInst] getName]] &&
+            [[[$iterm getInst] getMaster] getName] eq $stage_master} {
+            set stage [$iterm getInst]
+        }
+    }
+    if {$stage eq "NULL" || [llength [$in_net getITerms]] != 2} continue
+    set feed [[$stage findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$stage findITerm A] disconnect
+    [$stage findITerm Y] disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $in_net
+    [$inst findITerm A] connect $feed
+    dict set changed_nets [$feed getName] $feed
+    incr removed
+}
+utl::info FLW 1176 "$removed stages removed ahead of late leaves"
+report_ports "late stages removed"
+
 # 2. Delay stages ahead of early leaves
 set count 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     set mean [mean_arrival]
     set added 0
     dict for {leaf pins} [leaves] {
@@ -242,7 +284,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$round == 1 && $leaf_mean > $mean - $window} continue
         set inst [$block findInst $leaf]
         set stages 0
-        while {$leaf_mean < $mean - $aim && $stages < 4} {
+        while {$leaf_mean < $mean - $aim && $stages < $max_stages} {
             # A stage that would put the leaf's latest port register past the
             # mean by more than the aim is not added
             set in_pin [$inst findITerm A]
@@ -310,7 +352,8 @@ dict for {leaf pins} [leaves] {
     set in_net [[$inst findITerm A] getNet]
     set far 0
     foreach iterm [$in_net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        # a leaf already behind a balance buffer is left as it is
+        if {[$iterm isOutputSignal] && ![string match clkbal_* [[$iterm getInst] getName]]} {
             set drv [[$iterm getInst] getLocation]
             set loc [$inst getLocation]
             set far [expr {abs([lindex $loc 0] - [lindex $drv 0]) + abs([lindex $loc 1] - [lindex $drv 1]) > 40000}]
