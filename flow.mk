@@ -345,19 +345,22 @@ top-route: top-grt
 
 # The detailed router's own result is kept as 5_2_route_drt.odb; the ECO
 # writes 5_2_route.odb from it, and fill follows.
-# Five rounds (0 to 4), over the eight of flow/bse_top/config.mk: on the
-# sixth pass rounds 5 to 7 took about 55 minutes and left 10 of round 4's 12
-# violations, all end-of-line keep-outs at partition pins that every pass
-# has left (runs/top_route.rst).
+# The router ends after round 5 (rounds 0 to 5), not at the end iteration
+# of flow/bse_top/config.mk: on the sixth pass the rounds after round 4 took
+# about 55 minutes and left 10 of round 4's 12 violations, all end-of-line
+# keep-outs at partition pins that every pass has left (runs/top_route.rst).
 TOP_ROUTE_ROUNDS := 5
 top-route-run:
 	$(call orfs,bse_top,do-5_2_route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS),$(TOP_ROUTE_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 	cp -p $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
 
-# TOP_ECO = 0 passes the router's database on unrepaired (a first pass that
-# must reach sign-off within a session); its value is part of the stage key.
-TOP_ECO ?= 1
+# TOP_ECO = 0, the default since the eighth pass, passes the router's
+# database on as it is: the balance and the repair sessions run before
+# routing (top-cts), and an ECO's detailed routing takes the whole die again
+# (seventh pass: 1 h 30 min for its round 0). TOP_ECO = 1 runs the routed
+# ECO below. The value is part of the stage key.
+TOP_ECO ?= 0
 top-eco: top-route
 	mkdir -p $(TOP_KEYS) && echo "TOP_ECO=$(TOP_ECO)" > $(TOP_KEYS)/eco_setting
 	cd $(FLOW_ROOT) && $(STAGE) $(TOP_KEYS)/eco \

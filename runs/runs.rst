@@ -168,6 +168,24 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 561
      - 10
      - 6,251
+   * - ``top_route`` 8
+     - be77441
+     - global route
+     - -179.5
+     - -804.6
+     - +1.4
+     - 542
+     - n/a
+     - 6,581
+   * - ``top_route`` 8 final
+     - be77441
+     - sign-off, no ECO
+     - -5.5
+     - -5.5
+     - -21.8
+     - 542
+     - 28
+     - 6,581
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -187,3 +205,7 @@ global route, the router's count after twenty rounds and the flow's final cell a
 cell area of the tree stage's report. ``top_route`` 6 is the sixth pass (flow ca983bf) read the same way;
 ``top_route`` 6 final gives its sign-off func slack on the final database (``signoff_top_whole.rst``), the
 router's count after eight rounds and the top's own cell area from ``check-top_own_utilization``.
+``top_route`` 8 is the eighth pass (flow 102f755), rebuilt on a new machine, with the clock
+balance and the repair sessions before routing: at global route with CUGR's parasitics and the
+tree stage's cell area, and final with sign-off's func slack at SS and FF hold, the router's count
+after six rounds and the flow's final cell area.

@@ -328,3 +328,106 @@ top_own_utilization      21.3% against 52%                                    mi
 Flat timing improved on every figure from the fourth pass (func setup -233 ps, hold -139 ps,
 capture setup -2,755 ps), and its misses are those of sign-off's top run: the downlink crossing
 in setup at SS and the downlink and scan inputs in hold at FF.
+
+
+Eighth pass: one detailed route after balance and repair on global-route estimates
+------------------------------------------------------------------------------------
+
+Flow 102f755 (RTL be77441), rebuilt from the committed files on a new machine with both levels'
+databases made in the same session (``runs/top_route.rst``, eighth pass): the partition's views
+of its rebuilt run (which passed its own whole run again), the top's clock balance and its five
+repair sessions before routing, six rounds of detailed routing and no routed ECO
+(``TOP_ECO=0``). ``signoff run signoff/bse_top.toml --record --out build/signoff/bse_top -j 12``
+took 24 minutes (02:57 to 03:21), the own checks running beside it. The tool's lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 69 s
+    PASS  equiv        6 of 6 items passed, 107 s
+    PASS  coverage     5 of 5 items passed, 140 s
+    PASS  crossings    8 of 8 items passed, 155 s
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  parasitics   3 of 3 items passed, 283 s
+    OPEN  electrical   13 of 25 items passed, 295 s
+    OPEN  slack        58 of 72 items passed, 297 s
+    PASS  corners      17 of 17 items passed, 297 s
+    PASS  macros       15 of 15 items passed, 308 s
+    PASS  gatesim      24 of 24 items passed, 316 s
+    PASS  power        4 of 4 items passed, 348 s
+    PASS  rtl          7 of 7 items passed, 376 s
+    PASS  ir           2 of 2 items passed, 505 s
+    FAIL  lvs          6 of 7 items passed, 587 s
+    OPEN  routing      4 of 10 items passed, 719 s
+    PASS  exceptions   3 of 3 items passed, 738 s
+    OPEN  clocks       22 of 26 items passed, 738 s
+    PASS  constrained  33 of 33 items passed, 738 s
+    PASS  sdc          43 of 43 items passed, 741 s
+    PASS  mutants      2 of 2 items passed, 992 s
+    PASS  drc          3 of 3 items passed, 1433 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL bse_top (not signed off): 23 passed; failed: lvs; open: routing, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The verdict is FAIL because ``lvs`` failed with no pending row at the time of the run: its two
+shorts (VDD to ``net19514``, VSS to ``net19526``) are the router's shorts over ``u_panel3``,
+where two wire buffers of the second SS session drive from the east channel to the south row
+across the partition. The row ``bse_top:lvs`` now lists them. The open items, with the tool's
+figures:
+
+- ``slack``: setup func SS -5.5 ps on one endpoint of 16,572 (``u_core/u_ingest/ing_data[168]``
+  to ``u_panel2``; sixth pass -102.6 ps). Hold on the downlink inputs to their stage-0 registers:
+  func -54.0 ps SS (351 endpoints, 6.924 ns in all), -30.8 ps TT (252), -21.8 ps FF (270); shift
+  -40.5 ps SS, -19.7 ps TT, -13.4 ps FF; capture -59.5 ps SS (387). The sixth pass read -18.5,
+  -18.0 and -21.2 ps in func. The balance's stages made those registers later than the repair
+  sessions' estimates (``runs/top_route.rst``).
+- ``clocks``: port skew func and bist 76.5 ps at SS (221 of 1,431 port registers over; latest
+  ``u_core/u_ingest/ing_data[32]`` at 0.632 ns against a mean of 0.555 ns) and 52.5 ps at TT (55
+  over), against 45.2 ps; within at FF. Sixth pass: 93.0, 87.6 and 85.4 ps.
+- ``electrical``: slew, 128 pins over 0.32 ns at SS, 84 at TT, 83 at FF in every mode (worst
+  ``u_core/u_fine/u_sequencer/wgt_addr[7]/D`` 0.963 ns; sixth pass 192, 134, 126).
+- ``routing``: 12 M5 end-of-line keep-outs at the south partitions' ingest pins and 16 markers
+  (13 shorts) over ``u_panel3`` on the two repair nets above.
+- ``goals``: ``bench_cycles`` 2,347 against the locked 1,400, the figure for 8 fine multiplies.
+
+``drc`` passes (deck on 272 of 1,360 windows, 146,578 markers in 17 rules that stock blocks
+break too not judged), as do ``ir`` (static, at the 280 VDD and 240 VSS bump points),
+``levels``, ``gatesim``, ``equiv``, ``rtl``, ``crossings``, ``sdc`` and ``mutants`` (the same five
+survivors as the sixth pass, README). ``--record`` wrote the top's 15 figures to
+``runs/signoff.csv`` (the third pass's before): setup -5.5 ps, hold -59.5 ps, 6,581.5 um2 of cell
+area, 693,578 um of wire and 115.14 mW.
+
+Own checks on the eighth pass's final databases, beside and after the run above (each through
+its ``make check-NAME`` target; flat timing and shift-phase spacing read the run's folder):
+
+=======================  ===================================================  ======
+Check                    Figure                                               Result
+=======================  ===================================================  ======
+four_state_reset         no unknown control output after either reset         pass
+scan_shift               40 of 40 chains shifted                              pass
+bist_gate                23 of 23 SRAMs exercised, no error                   pass
+slvt_share               top 0.883% of 46,974 cells, partition 0.230%         pass
+hold_buffer_share        top 9.247% of cell area (8,345 hold buffers),        miss
+                         partition 6.801%
+shift_ir                 top worst 0.909% against 1.7%, partition 0.246%      pass
+shift_phase_spacing      phases 4.765 ns apart at SS, 4.854 ns at FF          pass
+flat_timing              func SS setup -98 ps (29 endpoints), func hold       miss
+                         -36 ps SS (171) and -14 ps FF (87); shift hold
+                         -41 ps SS, -11 ps FF; capture hold -39 ps SS,
+                         -18 ps FF
+top_own_utilization      22.1% against 52%                                    miss
+=======================  ===================================================  ======
+
+Flat timing's setup miss is a crossing from the top's north ingest registers
+(``u_core/u_ingest/ing_data[43]``) into ``u_panel2``'s ingest registers: those top registers are
+the late port registers of ``clocks`` (0.632 ns against a mean of 0.555 ns at SS), so the launch
+comes later than the views' budget assumes, which sign-off's run of the top on the views reads as
+-5.5 ps. The hold misses are the downlink inputs of ``slack``. The hold buffer share is new: the
+FF session before routing added 3,345 buffers at a 15 ps margin (``runs/top_route.rst``).

@@ -11,9 +11,9 @@ one hardened partition, `bse_panel`, with 23 SRAMs.
 
 The picture shows `bse_panel` after placement (run `fine4_place`): the five 256x128 SRAMs stand as
 two facing pairs and a single against the south edge, and the logic fills the north band and the
-side that faces the spine. The routed top of the fourth pass (partitions drawn as their abstracts,
+side that faces the spine. The routed top of the eighth pass (partitions drawn as their abstracts,
 the straight M7 crossings over both columns, the strip with the top's SRAMs to the east) is in
-[runs/bse_top_final.png](runs/bse_top_final.png).
+[runs/bse_top_route8.png](runs/bse_top_route8.png).
 
 The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review findings with their cover are in
@@ -26,38 +26,45 @@ The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` ga
 partition rebuilt from the committed files (RTL be77441, the rank list change included), with
 every figure within the record ([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)).
 
-The top, and so the design, is not signed off. Its latest whole sign-off run is the sixth pass's
-(flow ca983bf, RTL be77441, partition 55223d0, no repair on the routed database,
-[signoff_top_whole](runs/signoff_top_whole.rst)). The run itself was ended with the machine's
-session before its last five checks, four of which were then run on the same database. Of the
-28 checks that the run reported, 19 passed (lvs, gatesim, equiv, rtl, crossings, placement,
-macros, grid, power, sdc, corners, parasitics, constrained, exceptions and the rest) and 3 were
-not applicable, while `structure` and `ir` failed only on their stale pending rows. Of the four
-run again, `drc` and `mutants` passed and `levels` failed only on its stale row. Those three rows
-were removed. These are open, each listed in [signoff/pending](signoff/pending) with its figure:
+The top, and so the design, is not signed off. This machine started with an empty build
+folder, so both levels were rebuilt from the committed files: the partition with `make -f
+flow.mk panel-views`, which gave its recorded figures again, and its whole run, which passed
+again (SIGNOFF PASS, 28 checks); the top as the eighth pass (flow 102f755), which moves the
+seventh pass's clock balance and flow-mode repair ahead of routing, timed on global routes, and
+routes once ([top_route](runs/top_route.rst)); its figures come from commit 102f755 and this
+machine's runs of it. At global route the eighth pass meets hold at FF
+(+1.4 ps; sixth pass -9.4 ps) and misses SS setup by 179.5 ps on one broadcast net
+(`wgt_data[36]`, TNS -804.6 ps), and its north ingest registers stand up to 57 ps past the mean
+clock arrival at SS on the route's estimate.
 
-- `slack`: func SS setup -102.6 ps on one endpoint (downlink bit 388, whose crossing over a
-  partition was routed on M3), func FF hold -21.2 ps on 185 downlink inputs, shift hold -5.5 ps,
-  capture hold about -25 ps;
-- `electrical`: slew on 192 pins at SS;
-- `clocks`: port skew 93.0 ps against 45.2 ps;
-- `routing`: 10 M5 end-of-line keep-outs at the south partitions' ingest pins;
+The eighth pass's whole run (`signoff run signoff/bse_top.toml --record`, on its final
+database, [signoff_top_whole](runs/signoff_top_whole.rst)) gave SIGNOFF FAIL: 23 checks passed
+(drc, ir, levels, gatesim, equiv, rtl, crossings, sdc, corners, power, mutants and the rest),
+`lvs` failed on two shorts that the router left over `u_panel3` (now in
+[signoff/pending](signoff/pending)), and five stay open, each listed there with its figure:
+
+- `slack`: func SS setup -5.5 ps on one endpoint (sixth pass -102.6 ps); hold on the downlink
+  inputs, func -54.0 ps at SS and -21.8 ps at FF, shift -40.5 ps, capture -59.5 ps at SS;
+- `clocks`: port skew 76.5 ps at SS and 52.5 ps at TT against 45.2 ps, within at FF (sixth pass
+  93.0 ps at SS);
+- `electrical`: slew on 128 pins at SS (sixth pass 192);
+- `routing`: 28 router violations, the 12 end-of-line keep-outs at the south partitions' pins
+  and 16 on the two nets of the LVS shorts;
 - `goals`: the locked latency limit is the figure for 8 fine multiplies (below).
 
-No recording run has been completed since the third pass, whose figures
-[runs/signoff.csv](runs/signoff.csv) still holds. The own checks on the sixth pass's final
-databases pass except flat timing (func SS setup -131 ps, FF hold -12 ps) and the top's own-area
-utilization (21.3%).
+The run wrote the top's figures to [runs/signoff.csv](runs/signoff.csv). Own checks on its final databases pass
+except the top's hold-buffer share (9.247% against 8%), flat timing (func SS setup -98 ps on the north
+ingest crossing into `u_panel2`, hold down to -41 ps at SS) and the top's own-area utilization
+(22.1%).
 
-The seventh pass ([top_route](runs/top_route.rst)) is the ECO stage on the sixth pass's routed
-database (flow 7d310cb and 741baa9). Its first session, `flow/bse_top/clock_balance.tcl`,
-brings the port registers to the mean clock arrival: BUFx2 stages ahead of the downlink bus's
-early leaves, the north ingest leaves moved off a repair buffer that stood on a clock net, and a
-BUFx24 ahead of five far leaves. On its own extraction the port registers went from 477.0-638.4
-ps to 547.8-601.1 ps around a mean of 553.8 ps at SS. The four repair sessions followed (shift
-and capture hold, slew, setup and hold at SS, hold at FF), and the detailed router was routing
-their 4,600 nets over the whole die at the time of writing. Fill, GDS, the recording run and the
-own checks follow it in the same chain, so none of their figures is in this commit.
+The sixth pass's whole run (flow ca983bf, [signoff_top_whole](runs/signoff_top_whole.rst)) left
+open `slack` (func SS setup -102.6 ps on downlink bit 388, FF hold -21.2 ps on 185 downlink
+inputs, shift hold -5.5 ps, capture hold about -25 ps), `electrical` (slew on 192 pins at SS),
+`clocks` (port skew 93.0 ps against 45.2 ps), `routing` (10 M5 end-of-line keep-outs at the south
+partitions' ingest pins) and `goals` (the locked latency limit is the figure for 8 fine
+multiplies, below); its own checks passed except flat timing and the top's own-area utilization.
+The seventh pass (ECO on the sixth pass's routed database) ended with its machine during detailed
+routing and has no result.
 
 `FINE_MULTS` is 4, the size nearer the partition's 24,000-cell estimate at the first count
 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
@@ -137,6 +144,18 @@ Each figure names its run and commit.
 | Flat timing, sixth pass | 0 | func SS setup -131 ps, FF hold -12 ps; shift hold -13 ps FF; capture hold -21 ps FF | `check-flat_timing`, ca983bf |
 | Top own-area utilization, sixth pass | 52% | 21.3% | `check-top_own_utilization`, ca983bf |
 | Top port registers after the clock balance (ECO's own extraction, new nets without wire), seventh pass | within 45.2 ps of the mean | 547.8-601.1 ps around 553.8 ps at SS (was 477.0-638.4 ps) | `top_route` seventh pass, 7d310cb |
+| Partition, whole run on a new machine | SIGNOFF PASS | PASS, 28 checks, the recorded figures again | whole partition run, 852151c |
+| Top, func, tree stage with balance and sessions (placement estimate), eighth pass | setup 0 at SS, hold 0 | -45.1 ps SS setup, +22.4 ps SS and +6.5 ps FF hold | `top_route` eighth pass, 102f755 |
+| Top, func, CUGR global route, eighth pass | setup 0 at SS, hold 0 | -179.5 ps SS setup (TNS -804.6 ps, one broadcast net), +1.4 ps FF hold, 542 tracks over | `top_route` eighth pass, 102f755 |
+| Top detailed routing, eighth pass | 0 violations | 28 after six rounds (12 at the south partitions' ingest pins, 16 on two nets over `u_panel3`) | `top_route` eighth pass, 102f755 |
+| Top, every mode, SS setup and FF hold (extracted, no ECO), eighth pass | 0 | func -5.5 ps setup (one endpoint); hold -54.0 ps SS, -21.8 ps FF (downlink inputs); shift hold -40.5 ps SS; capture hold -59.5 ps SS | whole top run, 102f755 |
+| Top port skew, eighth pass | 45.2 ps | 76.5 ps SS, 52.5 ps TT, within at FF | whole top run, 102f755 |
+| Top static IR, DRC, LVS (traced), eighth pass | 1.7%, clean | IR passed; DRC passed (deck on 272 of 1,360 windows); LVS 2 shorts (VDD, VSS to two repair nets over `u_panel3`) | whole top run, 102f755 |
+| Top power, sustained workload, eighth pass | none | 115.14 mW | whole top run, 102f755 |
+| Top SLVT share, hold buffers, full-toggle shift IR, eighth pass | 25%, 8%, 1.7% | 0.883%, 9.247% (miss), 0.909% | own checks on the final top, 102f755 |
+| Top own-area utilization, eighth pass | 52% | 22.1% | `check-top_own_utilization`, 102f755 |
+| Scan shift, BIST gate, shift-phase spacing, eighth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.765 ns | own checks on the final top, 102f755 |
+| Flat timing, eighth pass | 0 | func SS setup -98 ps (north ingest crossing), hold -36 ps SS and -14 ps FF; shift hold -41 ps SS; capture hold -39 ps SS | `check-flat_timing`, 102f755 |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -168,41 +187,45 @@ safe side.
   the `rtl` register pairing, placement, macros, grid, power, LVS (traced), DRC, crossings, SDC,
   corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
   exceptions checks.
-- Own checks passing on the sixth pass's final top: four-state reset, scan shift (40 of 40
-  chains), BIST gate (23 SRAMs), SLVT share (0.363%), hold-buffer share (5.380%), full-toggle
-  shift IR (0.909%) and shift-phase spacing (4.767 ns at SS).
-- The top's static IR, `structure` and `levels` pass in the sixth pass's run, and DRC passes
-  without the fourth pass's M7.W.3 markers.
+- Own checks passing on the eighth pass's final top: four-state reset, scan shift (40 of 40
+  chains), BIST gate (23 SRAMs), SLVT share (0.883%) and full-toggle shift IR (0.909%) and shift-phase spacing (4.765 ns at SS).
+- The top's static IR, DRC, `structure` and `levels` pass in the sixth and eighth passes' runs.
+- Both levels rebuilt from the committed files on a new machine with an empty build folder; the
+  partition gave its recorded figures and passed its whole run again.
 
 ### Open
 
-- The seventh pass (ECO on the sixth pass's routed database) was in detailed routing at the time
-  of writing (65 violations after rounds 4 and 5, from 5,145 after round 0); its fill, GDS, recording
-  run and own checks follow in the same chain. Until then
-  every sign-off figure of the top comes from the sixth pass.
-- Downlink bits over the partitions (sixth pass, sign-off: SS setup -102.6 ps on
-  `u_dl_bus/stage0_data[388]`): CUGR routes the 166 um crossing on M3, M4 and M6 instead of M7,
-  and the BUFx2 port buffer's wire takes 300 ps. A layer range for the crossing nets is not in
-  the flow; a stronger port buffer moved the miss to `s_axis_tlast` in a trial. The clock balance
-  of the seventh pass clocks those registers about 60 ps later, which is in their favour.
-- Hold at FF on the downlink inputs (sixth pass: -21.2 ps on 185 endpoints). The seventh pass's
-  fast session added 1,057 hold buffers at a 10 ps margin.
-- Clock port skew (sixth pass: 93.0 ps against 45.2 ps at SS, 85.4 ps at FF). The seventh
-  pass's balance session answers it; on the sixth pass's extraction the estimate at FF still had
-  15 registers up to 53 ps late (far leaves of `clkbuf_5_27_0` and of a repair buffer), whose
-  fixes can only be judged on the routed result. The tree builder itself balances no port
-  registers, so a rebuilt top needs the same session.
-- Slew: 192 pins over 0.32 ns at SS on the sixth pass (worst
-  `u_core/u_fine/u_sequencer/wgt_data[88]/D`); the seventh pass's slow session buffered 184.
-- Flat timing (sixth pass): func SS setup -131 ps, FF hold -12 ps, shift and capture hold down
-  to -21 ps at FF, the same places as sign-off's misses.
-- A full top pass takes about 5 hours (3 h 37 min of it in detailed routing on 12 threads), and
-  an ECO's detailed routing reruns the whole die (seventh pass: round 0 took 1 h 30 min).
-- Routing: 10 end-of-line keep-outs on M5 on the same five ingest broadcast nets at the south
-  partitions' pins in every pass. The fourth pass's M4 spacing at `u_panel3` and its two M7
-  spacings beside the `scan_clk` pin are gone in the sixth pass's router report (the pin placer
-  keeps 2 um from the clock pins).
-- The top's own-area utilization (R17): 21.3% on the sixth pass's final database against 52%, which no
+Figures below are the eighth pass's (flow 102f755, [top_route](runs/top_route.rst) and
+[signoff_top_whole](runs/signoff_top_whole.rst)) unless another pass is named.
+
+- Hold on the downlink inputs (sign-off: func -54.0 ps at SS on 351 endpoints, -21.8 ps at FF;
+  shift -40.5 ps and capture -59.5 ps at SS). Their stage-0 registers carry the clock balance's
+  BUFx2 stages, and the balance read those leaves early by the wire ahead of each new stage, whose
+  parasitics its SPEF ties to the leaf's pin, so they are clocked later than the repair sessions'
+  estimates had them. One stage a session on new estimates (`BAL_ROUNDS`, `BAL_STAGES`, commit
+  91d4ff9) avoids that; it is not yet a flow run.
+- Clock port skew: 76.5 ps at SS and 52.5 ps at TT against 45.2 ps, within at FF (sixth pass
+  93.0 ps). The 221 registers over are the north ingest row's, at the end of the tree's longest
+  wires; they need an earlier tap, which the balance does not make.
+- Routing and LVS: 28 router violations after six rounds, 12 of them the M5 end-of-line
+  keep-outs at the south partitions' ingest pins (every pass) and 16 where two repair-buffer nets
+  of the second SS session cross `u_panel3`, shorted there to VDD and VSS, which LVS reports as
+  its two shorts. The repair sessions before routing do not keep new buffers from driving across
+  a partition.
+- Slew: 128 pins over 0.32 ns at SS (sixth pass 192), worst
+  `u_core/u_fine/u_sequencer/wgt_addr[7]/D` at 0.963 ns, long nets that the sessions saw with
+  estimated parasitics or, for their own new nets, none.
+- Setup: -5.5 ps at SS on one endpoint (`u_core/u_ingest/ing_data[168]` to `u_panel2`); the
+  sixth pass's -102.6 ps on downlink bit 388 is gone.
+- Flat timing: func SS setup -98 ps on 29 endpoints, the crossing from the late north ingest
+  registers into `u_panel2`, which sign-off's run on the views reads as -5.5 ps; hold down to
+  -41 ps at SS on the downlink inputs.
+- Hold buffers on the top: 9.247% of cell area against 8% (the FF session before routing added
+  3,345 at a 15 ps margin on the global route's estimate).
+- A full top pass now takes about 3 h 20 min on this machine from the floorplan (placement
+  11 minutes, tree stage and sessions about 25, global route 5, detailed routing 1 h 45 min,
+  fill and GDS 6), plus about an hour of sign-off.
+- The top's own-area utilization (R17): 22.1% on the eighth pass's final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
@@ -215,16 +238,15 @@ safe side.
   done, and the other engines run the same 256 addresses from the same start, so the finish
   cycle and the fail flags are unchanged. A trial with that mutant and a stuck bit at address
   0x5A of a partition bank gave the same fail flags and finish cycle as the unmutated design.
-- `make signoff` from a clean checkout has not been run end to end. On this session's new
-  machine the partition was rebuilt from the committed files with `make -f flow.mk panel-views`
-  and passed its whole run; the top was rebuilt by its stage targets, with the placement's tail
-  (steps 3_4 and 3_5) rerun by hand on the stored global placement after each change of the
-  pre-resize hook, and its stage key written after it. The sixth pass ran the floorplan and
-  global placement through ORFS's step targets and the tail after the hook's commit, then wrote
-  the key the same way. The seventh pass's routed fast session was rerun by hand after the
-  legalizer change in `eco.tcl` (its placed branch is unchanged), and the keys of the tree and
-  ECO stages were written after it in the same way.
-- `runs/signoff.csv` holds the third pass's figures until the seventh pass's recording run.
+- `make signoff` from a clean checkout has not been run end to end as one command. On this
+  machine, which started with an empty build folder, every stage of both levels ran from the
+  committed files through its make target (`make -f flow.mk panel-views`, `top-grt`,
+  `top-final TOP_ECO=0`), with one exception: the second SS session of the top's tree stage was
+  added to `flow.mk` after that stage had run, and was run on the stage's database by the same
+  make macros as the recipe's last step, the stage key being left as the stage wrote it (its
+  inputs are unchanged, and `flow.mk` is not one of them). The sign-off runs were started by
+  hand with `--record` and `-j`.
+- The seventh pass (routed ECO) ended with its machine during detailed routing and has no result.
 
 ## Tools
 
@@ -253,9 +275,9 @@ cores, beside a running flow (commit 937db73).
     make panel-final          # clock tree, routing, fill and GDS
     make panel-views          # LEF and Liberty views from the routed partition, one corner a session
     make top-place            # top through placement, on those views
-    make top-final            # top clock tree, routing, ECO on the routed database, fill and GDS
-                              # (TOP_ECO=0 passes the routed database on unrepaired, as the
-                              # third and fourth passes did)
+    make top-final            # top clock tree with the clock balance and the repair sessions,
+                              # routing, fill and GDS (TOP_ECO=1 adds the ECO on the routed
+                              # database, which routes the whole die again)
     make top-bumps            # signoff/bse_top.bumps.toml from the top's grid
     make panel-count          # cell count of the partition at both sizes
     make own-checks           # the own checks in checks/, each on the final databases
@@ -264,8 +286,8 @@ cores, beside a running flow (commit 937db73).
 
 Every flow stage saves its database and runs again only when the content of its inputs has
 changed (`flow/stage.sh`). Detailed routing is pinned to 8 threads on the partition and 12 on the
-top, and the other stages to 4, so runs repeat. The top's router peaked at 23 GB on 12 threads in
-its first round (fifth pass), so nothing else large runs beside it. `flat_timing` and
+top, and the other stages to 4, so runs repeat. The top's router peaked at 40.5 GB on 12 threads
+(eighth pass), so nothing else large runs beside it. `flat_timing` and
 `shift_phase_spacing` read both levels from the whole sign-off runs' folders,
 `build/signoff/bse_panel` and `build/signoff/bse_top`.
 
