@@ -288,16 +288,39 @@ define top_grt_estimate
 	grep -E 'FLW-1171' $(3)
 endef
 
-define top_placed_balance
-	$(call top_grt_estimate,$(1),$(basename $(2))_grt.spef,$(TOP_LOGS)/4_2_balance_in.log)
+# The balance runs as TOP_BAL_SESSIONS + 1 sessions, each on a new global
+# route's estimate of its input: the first puts feed buffers ahead of the
+# lifted clock gates (TOP_BAL_FEED_GATES) and moves the leaves behind the
+# tree stage's repair buffer, and each later one adds at most one stage a
+# leaf. A stage or a move counted on the session's own estimate drops the
+# wire ahead of it, and the eighth pass, which added up to four stages a
+# leaf in one session, clocked the north ingest leaves 57 ps past the mean
+# and the downlink inputs' registers late enough to miss hold at sign-off
+# by 54 ps (runs/top_route.rst). The split of late leaves' wires is left
+# out (BAL_SPLIT = 0) for the same reason.
+TOP_BAL_SESSIONS   := 3
+TOP_BAL_FEED_GATES := u_lite_clk_gate/u_icg u_core/u_fine/u_results/u_buffer_gate/u_icg \
+                      u_core/u_fine/u_combiner/u_ring_gate/u_icg
+# $(call top_balance_session,IN,SPEF,OUT,LOG,SETTINGS)
+define top_balance_session
 	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_slow.lib" \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	  BAL_IN=$(1) BAL_SPEF=$(basename $(2))_grt.spef BAL_OUT=$(2) BAL_SDC=constraints/bse_top_func.sdc \
-	  BAL_WINDOW_PS=25 BAL_AIM_PS=10 BAL_LATE_PS=30 \
+	  BAL_IN=$(1) BAL_SPEF=$(2) BAL_OUT=$(3) BAL_SDC=constraints/bse_top_func.sdc \
+	  BAL_WINDOW_PS=25 BAL_AIM_PS=10 BAL_LATE_PS=30 BAL_SPLIT=0 $(5) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/clock_balance.tcl \
-	  > $(TOP_LOGS)/4_2_balance.log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_balance.log; exit 1; }
-	grep -E 'FLW-117[0-4]' $(TOP_LOGS)/4_2_balance.log | grep -v FLW-1173
+	  > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	grep -E 'FLW-117[0-7]' $(4) | grep -v FLW-1173
+endef
+# $(call top_placed_balance,IN,OUT)
+define top_placed_balance
+	$(call top_grt_estimate,$(1),$(basename $(2))_0_grt.spef,$(TOP_LOGS)/4_2_balance_0_in.log)
+	$(call top_balance_session,$(1),$(basename $(2))_0_grt.spef,$(basename $(2))_0.odb,$(TOP_LOGS)/4_2_balance_0.log,\
+	  BAL_PREPARE=1 BAL_FEED_GATES="$(TOP_BAL_FEED_GATES)")
+	$(foreach k,$(shell seq 1 $(TOP_BAL_SESSIONS)),
+	$(call top_grt_estimate,$(basename $(2))_$(shell expr $(k) - 1).odb,$(basename $(2))_$(k)_grt.spef,$(TOP_LOGS)/4_2_balance_$(k)_in.log)
+	$(call top_balance_session,$(basename $(2))_$(shell expr $(k) - 1).odb,$(basename $(2))_$(k)_grt.spef,$(basename $(2))_$(k).odb,$(TOP_LOGS)/4_2_balance_$(k).log,BAL_ROUNDS=1 BAL_STAGES=1))
+	cp -p $(basename $(2))_$(TOP_BAL_SESSIONS).odb $(2)
 endef
 
 # The test modes' hold sessions use the placement's estimate with 20 ps of
@@ -307,14 +330,21 @@ endef
 # route over a partition gave -102.6 ps, and the downlink inputs' hold at
 # FF went from the session's +10 ps to -21.2 ps after routing, their wires
 # being faster on M6 and M7 than the estimate's 32 ohm/um
-# (runs/top_route.rst). At FF the margin is 15 ps; with the placement's
+# (runs/top_route.rst). At FF the margin is 12 ps; with the placement's
 # estimate, 30 ps there asked for over 10,000 buffers (RSZ-0060). A
 # session's new nets have no parasitics in its SPEF, so its repair reads
 # them as ideal wires: after the slow session had met setup on its
 # estimate, the global route of the eighth pass read -154.3 ps at SS on a
 # broadcast net that the session had buffered (wgt_data[36]). The slow
 # session therefore runs again on a new estimate after the fast one
-# (slow2), which also sees the fast session's hold buffers at SS.
+# (slow2), which also sees the fast session's hold buffers at SS. Its own
+# new nets are missing from its SPEF too, and on the eighth pass 129 pins
+# behind its BUFx2 wire buffers broke the slew limit at sign-off: a last
+# session repairs slew and capacitance alone on the placement's estimate
+# (design). The fast session's margin went from 15 to 12 ps, since its
+# 3,345 buffers took the top's hold buffers to 9.2% of its cell area
+# against 8%; most of them served the downlink inputs, whose registers the
+# one-session balance had clocked late.
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
@@ -324,9 +354,10 @@ top-cts-run:
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_capture_grt.spef,$(TOP_LOGS)/4_2_repair_slow_in.log)
 	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10,$(TOP_RESULTS)/4_2_repair_capture_grt.spef)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,$(TOP_LOGS)/4_2_repair_fast_in.log)
-	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,15,$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
+	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,12,$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
-	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_cts.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
+	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
+	$(call top_placed,design,flow,slow,$(TOP_RESULTS)/4_2_repair_slow2.odb,$(TOP_RESULTS)/4_cts.odb,design,0)
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)
 
 top-grt: top-cts

@@ -182,6 +182,62 @@ if {!$placed_db} {
 }
 set changed_nets [dict create]
 set new_insts {}
+set count 0
+
+# 0. Feed buffers for clock gates far from their tree net's driver
+# post_cts.tcl lifts each clock gate up the tree (CLOCK_GATE_LEVELS), but
+# the gate stays where placement put it, so the tree net at that level
+# carries the whole wire to it. On the eighth pass's tree the lite_clk
+# gate, 220 um from clkbuf_1_1_0, put 40 fF on clknet_1_1_0 (9 fF on its
+# twin clknet_1_0_0), and every leaf of the east half stood 25 to 45 ps
+# behind the west's: the balance then staged the west and the north-east
+# leaves stayed late (runs/top_route.rst). Each gate in BAL_FEED_GATES
+# farther than 40 um from its net's driver gets a BUFx24 beside that
+# driver, which takes the wire; the gate's subtree comes one buffer later.
+if {[info exists ::env(BAL_FEED_GATES)]} {
+    foreach gate_name $::env(BAL_FEED_GATES) {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            error "clock_balance.tcl: no clock gate $gate_name"
+        }
+        set clk [$gate findITerm CLK]
+        set net [$clk getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "clock_balance.tcl: the clock net of $gate_name has no driver"
+        }
+        if {[string match clkfeed_* [$driver getName]]} continue
+        set dloc [$driver getLocation]
+        set gloc [$gate getLocation]
+        set distance [expr {(abs([lindex $dloc 0] - [lindex $gloc 0]) + abs([lindex $dloc 1] - [lindex $gloc 1])) / 1000.0}]
+        if {$distance <= 40.0} continue
+        incr count
+        set new [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins "$gate_name/CLK"] \
+            -location [list [expr {[lindex $dloc 0] / 1000.0}] [expr {[lindex $dloc 1] / 1000.0}]] \
+            -buffer_name clkfeed_$count -net_name clkfeed_net_$count]
+        if {![string match *dbInst* $new]} {
+            set new [sta::sta_to_db_inst $new]
+        }
+        if {$new eq "NULL" || $new eq ""} {
+            error "clock_balance.tcl: insert_buffer made no buffer ahead of $gate_name"
+        }
+        lappend new_insts $new
+        foreach iterm [$new getITerms] {
+            set fed [$iterm getNet]
+            if {$fed ne "NULL" && ![$fed isSpecial] && [$fed getSigType] ni {POWER GROUND}} {
+                $fed setSigType CLOCK
+                dict set changed_nets [$fed getName] $fed
+            }
+        }
+        utl::info FLW 1177 [format "%s: BUFx24 beside %s on %s, %.0f um from the gate" \
+            $gate_name [$driver getName] [$net getName] $distance]
+    }
+}
 
 # 1. Leaves behind a repair buffer
 # The tree stage puts a BUFx16f (max_length*) on a level-5 clock net, and
@@ -224,7 +280,12 @@ foreach inst [$block getInsts] {
     }
 }
 report_ports "leaves moved"
+# BAL_PREPARE = 1 ends the session here: steps 0 and 1 change the tree
+# above the leaves, which the session's own estimate no longer describes,
+# so the stages follow in sessions of their own on a new estimate.
+set prepare [expr {[info exists ::env(BAL_PREPARE)] && $::env(BAL_PREPARE)}]
 
+if {!$prepare} {
 # 1b. Stages of an earlier session ahead of leaves that are now late
 # A stage's input wire is the old leaf wire, whose parasitics the session's
 # SPEF ties to the leaf's pin: once the stage stands there, that wire's
@@ -268,7 +329,6 @@ utl::info FLW 1176 "$removed stages removed ahead of late leaves"
 report_ports "late stages removed"
 
 # 2. Delay stages ahead of early leaves
-set count 0
 for {set round 1} {$round <= $rounds} {incr round} {
     set mean [mean_arrival]
     set added 0
@@ -338,11 +398,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # does, so they stand further past the mean there (sixth pass: 53 ps at FF
 # against 44 ps at SS). Leaves of one parent net that are late by more than
 # BAL_LATE_PS, and over 40 um from it, get a BUFx24 halfway along their
-# wire, which splits its RC.
+# wire, which splits its RC. A split counted on the session's own estimate
+# drops the wire ahead of the new buffer: in the scratch sessions of the
+# eighth pass, four splits read 24 late leaves mended and the next
+# estimate put the same leaves 54 ps past the mean (runs/top_route.rst).
+# BAL_SPLIT = 0 leaves this step out.
 set late_master BUFx24_ASAP7_75t_L
 set mean [mean_arrival]
 set late_groups [dict create]
+set split [expr {![info exists ::env(BAL_SPLIT)] || $::env(BAL_SPLIT)}]
 dict for {leaf pins} [leaves] {
+    if {!$split} break
     set sum 0.0
     foreach pin $pins {
         set sum [expr {$sum + [arrival $pin]}]
@@ -405,6 +471,8 @@ dict for {net_name insts} $late_groups {
         $net_name $x $y [llength $insts]]
 }
 report_ports "late leaves split"
+
+}
 
 # Only the new stages move; the others are held where they are
 set locked {}

@@ -23,8 +23,9 @@
 # OpenSTA takes a generated clock's source latency from the fast corner
 # against the slow one's targets, and the AXI4-Lite crossings read 150 ps
 # worse in hold than they are (constraints/bse_top.sdc). ECO_REPAIR = all
-# repairs slew, capacitance, setup and hold, and hold repairs hold only,
-# with ECO_HOLD_MARGIN. The flow constraints time the functional clocks
+# repairs slew, capacitance, setup and hold, hold repairs hold only,
+# with ECO_HOLD_MARGIN, and design (placed sessions) slew and capacitance
+# only. The flow constraints time the functional clocks
 # only, so the shift and capture modes get hold sessions of their own.
 # Only new and resized cells may move.
 # Every net whose pins were added, resized or moved loses its wires, global
@@ -62,8 +63,8 @@ if {$::env(ECO_STEP) eq "repair"} {
 if {$::env(ECO_CORNER) ni {slow fast}} {
     error "eco.tcl: ECO_CORNER is $::env(ECO_CORNER), not slow or fast"
 }
-if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold}} {
-    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all or hold"
+if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold design}} {
+    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all, hold or design"
 }
 
 set ::env(FLOW_CORNER) $::env(ECO_CORNER)
@@ -126,8 +127,19 @@ if {$placed_step} {
         repair_design -slew_margin 20 -cap_margin 20
         repair_timing -setup -setup_margin 0
     }
+    # ECO_REPAIR = design repairs slew, capacitance and fanout alone. On the
+    # eighth pass the last SS session, timed from a global route's SPEF,
+    # buffered long nets into the sequencer with BUFx2 cells whose new nets
+    # that SPEF did not hold (EST-0027), and 129 pins broke the slew limit
+    # at sign-off, up to 0.963 ns on 64 fF (runs/top_route.rst). A last
+    # session on the placement's estimate, which covers every net, repairs
+    # them.
+    set repair_hold [expr {$::env(ECO_REPAIR) ne "design"}]
+    if {!$repair_hold} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
     set hold_before [sta::worst_slack_cmd min]
-    for {set pass 1} {$pass <= 4} {incr pass} {
+    for {set pass 1} {$repair_hold && $pass <= 4} {incr pass} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
         set hold_after [sta::worst_slack_cmd min]
         utl::info FLW 1137 [format "hold pass %d: %.1f ps" $pass [expr {$hold_after * 1e12}]]
