@@ -186,6 +186,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 542
      - 28
      - 6,581
+   * - ``top_route`` 9
+     - be77441
+     - global route
+     - -17.8
+     - -135.8
+     - -9.3
+     - 909
+     - n/a
+     - 6,703
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -208,4 +217,6 @@ router's count after eight rounds and the top's own cell area from ``check-top_o
 ``top_route`` 8 is the eighth pass (flow 102f755), rebuilt on a new machine, with the clock
 balance and the repair sessions before routing: at global route with CUGR's parasitics and the
 tree stage's cell area, and final with sign-off's func slack at SS and FF hold, the router's count
-after six rounds and the flow's final cell area.
+after six rounds and the flow's final cell area. ``top_route`` 9 is the ninth pass (flow c00a8ca:
+feed buffers ahead of the lifted clock gates, the balance in one-stage sessions, a last slew
+session), at global route read as ``top_route`` 8 was.
