@@ -195,6 +195,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 909
      - n/a
      - 6,703
+   * - ``top_route`` 9 final
+     - be77441
+     - sign-off, no ECO
+     - -37.9
+     - -52.2
+     - -9.5
+     - 909
+     - 21
+     - 6,703
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -219,4 +228,6 @@ balance and the repair sessions before routing: at global route with CUGR's para
 tree stage's cell area, and final with sign-off's func slack at SS and FF hold, the router's count
 after six rounds and the flow's final cell area. ``top_route`` 9 is the ninth pass (flow c00a8ca:
 feed buffers ahead of the lifted clock gates, the balance in one-stage sessions, a last slew
-session), at global route read as ``top_route`` 8 was.
+session), at global route read as ``top_route`` 8 was; ``top_route`` 9 final gives sign-off's worst
+setup at SS (an output budget) and its sum over the two endpoints that miss (-14.3 and -37.9 ps),
+sign-off's func FF hold, the router's count after six rounds and the flow's final cell area.

@@ -431,3 +431,112 @@ the late port registers of ``clocks`` (0.632 ns against a mean of 0.555 ns at SS
 comes later than the views' budget assumes, which sign-off's run of the top on the views reads as
 -5.5 ps. The hold misses are the downlink inputs of ``slack``. The hold buffer share is new: the
 FF session before routing added 3,345 buffers at a 15 ps margin (``runs/top_route.rst``).
+
+Ninth pass: feed buffers ahead of the lifted clock gates, balance in one-stage sessions
+------------------------------------------------------------------------------------------
+
+Flow c00a8ca (RTL be77441) on the eighth pass's placement and partition views
+(``runs/top_route.rst``, ninth pass): the tree stage with the new balance and six repair
+sessions, six rounds of detailed routing, no routed ECO. ``signoff run signoff/bse_top.toml
+--record --out build/signoff/bse_top -j 12`` took 23 minutes (07:34 to 07:57), the own checks
+running beside it. The tool's lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  design       14 of 14 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  crossings    8 of 8 items passed, 137 s
+    PASS  parasitics   3 of 3 items passed, 146 s
+    OPEN  electrical   13 of 25 items passed, 147 s
+    OPEN  slack        62 of 72 items passed, 150 s
+    PASS  corners      17 of 17 items passed, 150 s
+    PASS  coverage     5 of 5 items passed, 152 s
+    PASS  bench        16 of 16 items passed, 185 s
+    PASS  macros       15 of 15 items passed, 276 s
+    PASS  power        4 of 4 items passed, 350 s
+    PASS  gatesim      24 of 24 items passed, 356 s
+    PASS  rtl          7 of 7 items passed, 456 s
+    PASS  ir           2 of 2 items passed, 499 s
+    OPEN  lvs          6 of 7 items passed, 586 s
+    FAIL  clocks       26 of 27 items passed, 635 s
+    PASS  exceptions   3 of 3 items passed, 635 s
+    PASS  constrained  33 of 33 items passed, 636 s
+    PASS  sdc          43 of 43 items passed, 637 s
+    OPEN  routing      4 of 10 items passed, 759 s
+    PASS  mutants      2 of 2 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 1373 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL bse_top (not signed off): 23 passed; failed: clocks; open: routing, lvs, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+``clocks`` fails only on its pending item: ``fail pending/*: nothing fails under the pending row
+bse_top:clocks: remove the row``. Every clock item passed, the port skew of ``core_clk`` among
+them, for the first time on the top: 33.5 ps at SS, 38.8 ps at TT and 42.9 ps at FF against
+45.2 ps, no port register of 1,431 over (latest ``u_core/u_ingest/pick_pending[0]``, 0.5619 ns
+against a mean of 0.5283 ns at SS). The eighth pass read 76.5, 52.5 and within. The row is gone
+from ``signoff/pending``. The open items, with the tool's figures:
+
+- ``slack``: setup func and bist SS -14.3 ps on one endpoint (``dl_in_data[67]`` to
+  ``u_dl_bus/stage0_data[67]``) and output setup -37.9 ps on one
+  (``u_dl_bus/out_data[408]`` to ``dl_out_data[408]``); hold func, bist and shift FF -9.5 ps
+  on 10 endpoints (``u_lite_bridge/wgt_stage_data[105]`` to ``u_core/u_coarse/best[11][27]/SI``);
+  capture hold -4.7 ps SS and -3.3 ps TT on one downlink input, -10.4 ps FF on 26
+  (``u_core/u_fine/u_sequencer/wgt_addr[7]`` to ``u_panel2``). The eighth pass read hold -54.0 ps
+  at SS on 351 downlink inputs and -21.8 ps at FF: the downlink inputs' registers are no longer
+  clocked late.
+- ``electrical``: slew, 125 pins over 0.32 ns at SS, 78 at TT, 76 at FF in every mode (worst
+  ``u_core/u_fine/u_sequencer/wgt_data[62]/D`` 0.856 ns; eighth pass 128). The last slew session
+  found 292 nets over on the placement's estimate and buffered them (562 buffers), but the nets
+  from ``u_lite_bridge`` to the sequencer cross a partition: the buffers that the resizer meant
+  for the crossing were legalized out of the partition next to their drivers, so a BUFx2
+  (``wire23257``) still drives 61.2 fF across it (sign-off's SS extraction).
+- ``routing``: 21 router violations: 10 M5 end-of-line keep-outs at the south partitions' ingest
+  pins (y = 157.08 um) and 11 markers on four nets: ``net23781`` inside ``u_panel1`` and
+  ``net5784`` and ``ingest_west_174_net`` inside ``u_panel0`` (M4 to M6, in the gaps of the
+  partition's abstract, at its VDD and VSS straps), and ``net17150`` on M3 at (347.1, 237.3) um in
+  the east column.
+- ``lvs``: 3 shorts, VDD to ``net17150``, VSS to ``net23781`` and ``net5784``, and
+  ``ingest_west_174_net`` to the inside of ``u_panel0``: the router's shorts above.
+- ``goals``: ``bench_cycles`` 2,347 against the locked 1,400, the figure for 8 fine multiplies.
+
+``drc`` passes (deck on 272 of 1,360 windows, 146,544 markers in 17 rules that stock blocks
+break too not judged), as do ``ir``, ``levels``, ``gatesim``, ``equiv``, ``rtl``, ``crossings``,
+``sdc`` and ``mutants`` (the same five survivors). ``--record`` wrote the top's 15 figures to
+``runs/signoff.csv`` (the eighth pass's before): setup -37.9 ps, hold -10.4 ps, 6,703 um2 of cell
+area, 710,160 um of wire and 116.31 mW.
+
+Own checks on the ninth pass's final databases, beside and after the run above (each through
+its ``make check-NAME`` target; flat timing and shift-phase spacing read the run's folder):
+
+=======================  ===================================================  ======
+Check                    Figure                                               Result
+=======================  ===================================================  ======
+four_state_reset         no unknown control output after either reset         pass
+scan_shift               40 of 40 chains shifted                              pass
+bist_gate                23 of 23 SRAMs exercised, no error                   pass
+slvt_share               top 0.866% (410 cells), partition 0.230%             pass
+hold_buffer_share        top 9.159% of cell area (8,418 hold buffers,         miss
+                         613.9 um2), partition 6.801%
+shift_ir                 top worst 0.910% against 1.7%, partition 0.246%      pass
+shift_phase_spacing      phases 4.766 ns apart at SS, 4.852 ns at FF          pass
+flat_timing              func and bist SS setup -57 ps (85 endpoints), FF     miss
+                         hold -13 ps (20); shift FF hold -10 ps (10);
+                         capture FF hold -24 ps (42); SS hold met in every
+                         mode
+top_own_utilization      22.4% against 52%                                    miss
+=======================  ===================================================  ======
+
+Flat timing's worst setup path is the same downlink input as ``slack``'s (``dl_in_data[67]``),
+read 42 ps worse across the hierarchy; the crossing from the north ingest registers into
+``u_panel2``, the eighth pass's -98 ps, now reads -25 ps, since those registers are no longer
+clocked late. The hold misses are at FF on paths from the sequencer into the partitions. The
+hold buffer share stays over 8%: the tree stage's own repair put in 3,443 buffers before the
+balance and the FF session 3,355 (``runs/top_route.rst``).

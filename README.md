@@ -26,36 +26,41 @@ The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` ga
 partition rebuilt from the committed files (RTL be77441, the rank list change included), with
 every figure within the record ([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)).
 
-The top, and so the design, is not signed off. This machine started with an empty build
-folder, so both levels were rebuilt from the committed files: the partition with `make -f
-flow.mk panel-views`, which gave its recorded figures again, and its whole run, which passed
-again (SIGNOFF PASS, 28 checks); the top as the eighth pass (flow 102f755), which moves the
-seventh pass's clock balance and flow-mode repair ahead of routing, timed on global routes, and
-routes once ([top_route](runs/top_route.rst)); its figures come from commit 102f755 and this
-machine's runs of it. At global route the eighth pass meets hold at FF
-(+1.4 ps; sixth pass -9.4 ps) and misses SS setup by 179.5 ps on one broadcast net
-(`wgt_data[36]`, TNS -804.6 ps), and its north ingest registers stand up to 57 ps past the mean
-clock arrival at SS on the route's estimate.
+The top, and so the design, is not signed off. Its latest figures come from the ninth pass
+(flow commit c00a8ca, RTL be77441), from this machine's runs of that commit on the eighth
+pass's placement and partition views ([top_route](runs/top_route.rst)). The pass found
+why the top's clock tree clocked its east half late: the `lite_clk` clock gate, lifted up the
+tree, hung 220 um of wire on a level-1 net. A feed buffer now takes that wire (and those of the
+two other lifted gates), and the clock balance runs as one-stage sessions, each on a new global
+route's estimate. At global route SS setup read -17.8 ps (eighth pass -179.5 ps) and FF hold
+-9.3 ps, with 909 tracks of overflow (eighth pass 542).
 
-The eighth pass's whole run (`signoff run signoff/bse_top.toml --record`, on its final
+The ninth pass's whole run (`signoff run signoff/bse_top.toml --record`, on its final
 database, [signoff_top_whole](runs/signoff_top_whole.rst)) gave SIGNOFF FAIL: 23 checks passed
-(drc, ir, levels, gatesim, equiv, rtl, crossings, sdc, corners, power, mutants and the rest),
-`lvs` failed on two shorts that the router left over `u_panel3` (now in
-[signoff/pending](signoff/pending)), and five stay open, each listed there with its figure:
+(drc, ir, levels, gatesim, equiv, rtl, crossings, sdc, corners, power, mutants and the rest).
+Every item of `clocks` passed, the port skew among them for the first time (33.5 ps at SS,
+38.8 ps at TT, 42.9 ps at FF against 45.2 ps). The check still reads FAIL, only because its
+pending row from the eighth pass was still listed, and that row is now gone from
+[signoff/pending](signoff/pending). Five items stay open, each listed there with its figure:
 
-- `slack`: func SS setup -5.5 ps on one endpoint (sixth pass -102.6 ps); hold on the downlink
-  inputs, func -54.0 ps at SS and -21.8 ps at FF, shift -40.5 ps, capture -59.5 ps at SS;
-- `clocks`: port skew 76.5 ps at SS and 52.5 ps at TT against 45.2 ps, within at FF (sixth pass
-  93.0 ps at SS);
-- `electrical`: slew on 128 pins at SS (sixth pass 192);
-- `routing`: 28 router violations, the 12 end-of-line keep-outs at the south partitions' pins
-  and 16 on the two nets of the LVS shorts;
+- `slack`: setup -14.3 ps on one downlink input and -37.9 ps on one downlink output at SS; hold
+  -9.5 ps at FF on 10 endpoints, capture hold -10.4 ps at FF on 26 (eighth pass: -54.0 ps at SS
+  on 351 downlink inputs);
+- `electrical`: slew on 125 pins at SS (eighth pass 128), the sequencer's long nets from
+  `u_lite_bridge`;
+- `routing`: 21 router violations, the 10 end-of-line keep-outs at the south partitions' ingest
+  pins and 11 on four nets, three of them routed through the gaps of the partitions' abstracts;
+- `lvs`: the router's three shorts (VDD and VSS to three repair and ingest nets);
 - `goals`: the locked latency limit is the figure for 8 fine multiplies (below).
 
-The run wrote the top's figures to [runs/signoff.csv](runs/signoff.csv). Own checks on its final databases pass
-except the top's hold-buffer share (9.247% against 8%), flat timing (func SS setup -98 ps on the north
-ingest crossing into `u_panel2`, hold down to -41 ps at SS) and the top's own-area utilization
-(22.1%).
+The run wrote the top's figures to [runs/signoff.csv](runs/signoff.csv). Own checks on its final
+databases pass except the top's hold-buffer share (9.159% against 8%), flat timing (func SS setup
+-57 ps on a downlink input, FF hold down to -24 ps in capture; SS hold met in every mode) and the
+top's own-area utilization (22.4%).
+
+The eighth pass's whole run (flow 102f755) left open `slack` (setup -5.5 ps, hold -54.0 ps at SS
+on the downlink inputs), `clocks` (port skew 76.5 ps at SS), `electrical` (128 pins), `routing`
+(28), `goals`, and failed `lvs` on two shorts; its own checks missed the same three.
 
 The sixth pass's whole run (flow ca983bf, [signoff_top_whole](runs/signoff_top_whole.rst)) left
 open `slack` (func SS setup -102.6 ps on downlink bit 388, FF hold -21.2 ps on 185 downlink
@@ -156,6 +161,18 @@ Each figure names its run and commit.
 | Top own-area utilization, eighth pass | 52% | 22.1% | `check-top_own_utilization`, 102f755 |
 | Scan shift, BIST gate, shift-phase spacing, eighth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.765 ns | own checks on the final top, 102f755 |
 | Flat timing, eighth pass | 0 | func SS setup -98 ps (north ingest crossing), hold -36 ps SS and -14 ps FF; shift hold -41 ps SS; capture hold -39 ps SS | `check-flat_timing`, 102f755 |
+| Top port registers on the global route's estimate, ninth pass | within 45.2 ps of the mean | 556.4-628.5 ps around 590.7 ps at SS, none over (eighth pass 221 late) | `top_route` ninth pass, c00a8ca |
+| Top, func, CUGR global route, ninth pass | setup 0 at SS, hold 0 | -17.8 ps SS setup (TNS -135.8 ps), -9.3 ps FF hold, 909 tracks over | `top_route` ninth pass, c00a8ca |
+| Top detailed routing, ninth pass | 0 violations | 21 after six rounds (10 at the south partitions' ingest pins, 11 on four nets, three inside partitions' abstract gaps) | `top_route` ninth pass, c00a8ca |
+| Top, every mode, SS setup and FF hold (extracted, no ECO), ninth pass | 0 | setup -14.3 ps (one input), output setup -37.9 ps (one output); hold -9.5 ps FF (10 endpoints); capture hold -4.7 ps SS, -10.4 ps FF | whole top run, c00a8ca |
+| Top port skew, ninth pass | 45.2 ps | 33.5 ps SS, 38.8 ps TT, 42.9 ps FF (passed) | whole top run, c00a8ca |
+| Top slew, ninth pass | 0.32 ns | 125 pins over at SS (worst 0.856 ns) | whole top run, c00a8ca |
+| Top static IR, DRC, LVS (traced), ninth pass | 1.7%, clean | IR passed; DRC passed (deck on 272 of 1,360 windows); LVS 3 shorts (router's, inside partitions' abstract gaps and in the east column) | whole top run, c00a8ca |
+| Top power, sustained workload, ninth pass | none | 116.31 mW | whole top run, c00a8ca |
+| Top SLVT share, hold buffers, full-toggle shift IR, ninth pass | 25%, 8%, 1.7% | 0.866%, 9.159% (miss), 0.910% | own checks on the final top, c00a8ca |
+| Top own-area utilization, ninth pass | 52% | 22.4% | `check-top_own_utilization`, c00a8ca |
+| Scan shift, BIST gate, shift-phase spacing, ninth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.766 ns | own checks on the final top, c00a8ca |
+| Flat timing, ninth pass | 0 | func SS setup -57 ps (85 endpoints), FF hold -13 ps; shift FF hold -10 ps; capture FF hold -24 ps; SS hold met | `check-flat_timing`, c00a8ca |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -187,45 +204,46 @@ safe side.
   the `rtl` register pairing, placement, macros, grid, power, LVS (traced), DRC, crossings, SDC,
   corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
   exceptions checks.
-- Own checks passing on the eighth pass's final top: four-state reset, scan shift (40 of 40
-  chains), BIST gate (23 SRAMs), SLVT share (0.883%) and full-toggle shift IR (0.909%) and shift-phase spacing (4.765 ns at SS).
-- The top's static IR, DRC, `structure` and `levels` pass in the sixth and eighth passes' runs.
+- Own checks passing on the ninth pass's final top: four-state reset, scan shift (40 of 40
+  chains), BIST gate (23 SRAMs), SLVT share (0.866%), full-toggle shift IR (0.910%) and
+  shift-phase spacing (4.766 ns at SS).
+- The top's clock port skew: every item of sign-off's `clocks` passed on the ninth pass (33.5,
+  38.8 and 42.9 ps at SS, TT and FF against 45.2 ps), after the feed buffers ahead of the lifted
+  clock gates and the balance in one-stage sessions.
+- The top's static IR, DRC, `structure` and `levels` pass in the sixth, eighth and ninth passes' runs.
 - Both levels rebuilt from the committed files on a new machine with an empty build folder; the
   partition gave its recorded figures and passed its whole run again.
 
 ### Open
 
-Figures below are the eighth pass's (flow 102f755, [top_route](runs/top_route.rst) and
+Figures below are the ninth pass's (flow c00a8ca, [top_route](runs/top_route.rst) and
 [signoff_top_whole](runs/signoff_top_whole.rst)) unless another pass is named.
 
-- Hold on the downlink inputs (sign-off: func -54.0 ps at SS on 351 endpoints, -21.8 ps at FF;
-  shift -40.5 ps and capture -59.5 ps at SS). Their stage-0 registers carry the clock balance's
-  BUFx2 stages, and the balance read those leaves early by the wire ahead of each new stage, whose
-  parasitics its SPEF ties to the leaf's pin, so they are clocked later than the repair sessions'
-  estimates had them. One stage a session on new estimates (`BAL_ROUNDS`, `BAL_STAGES`, commit
-  91d4ff9) avoids that; it is not yet a flow run.
-- Clock port skew: 76.5 ps at SS and 52.5 ps at TT against 45.2 ps, within at FF (sixth pass
-  93.0 ps). The 221 registers over are the north ingest row's, at the end of the tree's longest
-  wires; they need an earlier tap, which the balance does not make.
-- Routing and LVS: 28 router violations after six rounds, 12 of them the M5 end-of-line
-  keep-outs at the south partitions' ingest pins (every pass) and 16 where two repair-buffer nets
-  of the second SS session cross `u_panel3`, shorted there to VDD and VSS, which LVS reports as
-  its two shorts. The repair sessions before routing do not keep new buffers from driving across
-  a partition.
-- Slew: 128 pins over 0.32 ns at SS (sixth pass 192), worst
-  `u_core/u_fine/u_sequencer/wgt_addr[7]/D` at 0.963 ns, long nets that the sessions saw with
-  estimated parasitics or, for their own new nets, none.
-- Setup: -5.5 ps at SS on one endpoint (`u_core/u_ingest/ing_data[168]` to `u_panel2`); the
-  sixth pass's -102.6 ps on downlink bit 388 is gone.
-- Flat timing: func SS setup -98 ps on 29 endpoints, the crossing from the late north ingest
-  registers into `u_panel2`, which sign-off's run on the views reads as -5.5 ps; hold down to
-  -41 ps at SS on the downlink inputs.
-- Hold buffers on the top: 9.247% of cell area against 8% (the FF session before routing added
-  3,345 at a 15 ps margin on the global route's estimate).
-- A full top pass now takes about 3 h 20 min on this machine from the floorplan (placement
-  11 minutes, tree stage and sessions about 25, global route 5, detailed routing 1 h 45 min,
-  fill and GDS 6), plus about an hour of sign-off.
-- The top's own-area utilization (R17): 22.1% on the eighth pass's final database against 52%, which no
+- Setup and hold (sign-off): -14.3 ps at SS on `dl_in_data[67]` into its stage-0 register and
+  -37.9 ps on the output `dl_out_data[408]`; hold -9.5 ps at FF on 10 endpoints (from
+  `u_lite_bridge` into `u_core/u_coarse` scan inputs), capture hold -10.4 ps at FF on 26 (the
+  sequencer into `u_panel2`) and -4.7 ps at SS on one. Paths that the repair sessions met on
+  global-route estimates and that the routed wires moved by a few ps.
+- Slew: 125 pins over 0.32 ns at SS, worst `u_core/u_fine/u_sequencer/wgt_data[62]/D` at
+  0.856 ns. The nets from `u_lite_bridge` to the sequencer cross a partition, and the last slew
+  session's buffers for the crossing are legalized beside their drivers, so a BUFx2 still drives
+  about 60 fF. A second slew pass after the legalizer has not been run.
+- Routing and LVS: 21 router violations after six rounds, 10 of them the M5 end-of-line keep-outs
+  at the south partitions' ingest pins (every pass) and 11 on four nets, three of which the router
+  took down from M7 into the gaps that the partitions' abstract leaves on M4 to M6, where they
+  short to the partitions' M6 supply pins; LVS reports those as its three shorts. Blocking M1 to
+  M5 over the partitions, as the plan's layer split intends, overflowed at global route (4,907
+  tracks on the eighth pass's tree database, against 542).
+- Flat timing: func SS setup -57 ps on 85 endpoints (the same downlink input, then the north
+  ingest crossing into `u_panel2` at -25 ps, eighth pass -98 ps); FF hold -13 ps in func, -10 ps
+  in shift, -24 ps in capture; SS hold met in every mode.
+- Hold buffers on the top: 9.159% of cell area against 8%. The tree stage's own two-corner repair
+  puts in 3,443 before the balance changes the arrivals; leaving out its hold part at the top has
+  not been tried.
+- A full top pass takes about 3 h 30 min on this machine from the floorplan (placement
+  11 minutes, tree stage with the balance and sessions 37, global route 5, detailed routing
+  1 h 43 min, fill and GDS 4; ninth pass), plus about an hour of sign-off and own checks.
+- The top's own-area utilization (R17): 22.4% on the ninth pass's final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
@@ -238,15 +256,13 @@ Figures below are the eighth pass's (flow 102f755, [top_route](runs/top_route.rs
   done, and the other engines run the same 256 addresses from the same start, so the finish
   cycle and the fail flags are unchanged. A trial with that mutant and a stuck bit at address
   0x5A of a partition bank gave the same fail flags and finish cycle as the unmutated design.
-- `make signoff` from a clean checkout has not been run end to end as one command. On this
-  machine, which started with an empty build folder, every stage of both levels ran from the
-  committed files through its make target (`make -f flow.mk panel-views`, `top-grt`,
-  `top-final TOP_ECO=0`), with one exception: the second SS session of the top's tree stage was
-  added to `flow.mk` after that stage had run, and was run on the stage's database by the same
-  make macros as the recipe's last step, the stage key being left as the stage wrote it (its
-  inputs are unchanged, and `flow.mk` is not one of them). The sign-off runs were started by
-  hand with `--record` and `-j`.
-- The seventh pass (routed ECO) ended with its machine during detailed routing and has no result.
+- `make signoff` from a clean checkout has not been run end to end as one command. On the
+  machine of the eighth pass, which started with an empty build folder, every stage of both
+  levels ran from the committed files through its make target, except the eighth pass's second
+  SS session, which was run on the tree stage's database by the recipe's own make macros. The
+  ninth pass ran `make -f flow.mk top-grt` and `make -f flow.mk top-final TOP_ECO=0` on commit
+  c00a8ca with no exception; its floorplan, placement and partition views are the eighth pass's,
+  whose stage keys held. The sign-off runs were started by hand with `--record` and `-j`.
 
 ## Tools
 
