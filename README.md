@@ -282,8 +282,8 @@ It runs `make ci`: the model's test inputs are regenerated and compared, `signof
 lock,design,bench,coverage,mutants` on each level, the four-state reset check (and the check seen
 failing on a spoiled copy), the partition's flow through placement with its floorplan check (and
 that check seen failing), and `signoff run --early` on the placed partition and on the top's
-synthesized netlist. From a clean clone with an empty `HOME` it took 14 minutes 9 seconds on 15
-cores (commit cc56b13, beside no other run).
+synthesized netlist. From a clean clone with an empty `HOME` it passed in 12 minutes 36 seconds
+on 15 cores (commit 4bf2870, beside no other run).
 
 ## Building
 
