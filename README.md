@@ -227,7 +227,9 @@ Figures below are the ninth pass's (flow c00a8ca, [top_route](runs/top_route.rst
 - Slew: 125 pins over 0.32 ns at SS, worst `u_core/u_fine/u_sequencer/wgt_data[62]/D` at
   0.856 ns. The nets from `u_lite_bridge` to the sequencer cross a partition, and the last slew
   session's buffers for the crossing are legalized beside their drivers, so a BUFx2 still drives
-  about 60 fF. A second slew pass after the legalizer has not been run.
+  about 60 fF. A scratch second slew pass on the legalized placement's estimate found only 20
+  nets over, so the placement's estimate reads these nets lighter than their routes; a slew
+  pass on a global route's estimate after the last session has not been run.
 - Routing and LVS: 21 router violations after six rounds, 10 of them the M5 end-of-line keep-outs
   at the south partitions' ingest pins (every pass) and 11 on four nets, three of which the router
   took down from M7 into the gaps that the partitions' abstract leaves on M4 to M6, where they
