@@ -263,6 +263,7 @@ define top_placed
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(3).lib" \
 	  ECO_STEP=placed ECO_CORNER=$(3) ECO_IN=$(4) ECO_OUT=$(5) ECO_SDC=constraints/bse_top_$(2).sdc \
 	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) \
+	  ECO_DETOUR_LEG_UM=$(TOP_DETOUR_LEG_UM) ECO_DETOUR_CLUSTER_UM=$(TOP_DETOUR_CLUSTER_UM) ECO_DETOUR_BUFFER=$(TOP_DETOUR_BUFFER) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
 	grep -E 'FLW-113[0-9]' $(TOP_LOGS)/4_2_repair_$(1).log
@@ -345,11 +346,24 @@ endef
 # 3,345 buffers took the top's hold buffers to 9.2% of its cell area
 # against 8%; most of them served the downlink inputs, whose registers the
 # one-session balance had clocked late.
+# Nets across a partition are routed around it through a channel or the
+# core's margin, and the resizer's buffers for them are legalized beside
+# their drivers: on the ninth pass 125 pins broke the slew limit at
+# sign-off, on routes of about 300 um. A detour session after the balance
+# and another after the design session put buffers along a path through
+# one gap, each on a global route of its input (flow/bse_top/eco.tcl,
+# detour_crossings).
+TOP_DETOUR_LEG_UM     := 100
+TOP_DETOUR_CLUSTER_UM := 30
+TOP_DETOUR_BUFFER     := BUFx4_ASAP7_75t_L
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
 	$(call top_placed_balance,$(TOP_RESULTS)/4_1_cts_tree.odb,$(TOP_RESULTS)/4_2_balance.odb)
-	$(call top_placed,shift,shift,slow,$(TOP_RESULTS)/4_2_balance.odb,$(TOP_RESULTS)/4_2_repair_shift.odb,hold,20)
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_balance.odb,$(TOP_RESULTS)/4_2_balance_out_grt.spef,$(TOP_LOGS)/4_2_repair_detour_in.log)
+	$(call top_placed,detour,flow,slow,$(TOP_RESULTS)/4_2_balance.odb,$(TOP_RESULTS)/4_2_detour.odb,detour,0,$(TOP_RESULTS)/4_2_balance_out_grt.spef)
+	grep -E 'FLW-119[12]' $(TOP_LOGS)/4_2_repair_detour.log
+	$(call top_placed,shift,shift,slow,$(TOP_RESULTS)/4_2_detour.odb,$(TOP_RESULTS)/4_2_repair_shift.odb,hold,20)
 	$(call top_placed,capture,capture,slow,$(TOP_RESULTS)/4_2_repair_shift.odb,$(TOP_RESULTS)/4_2_repair_capture.odb,hold,20)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_capture_grt.spef,$(TOP_LOGS)/4_2_repair_slow_in.log)
 	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10,$(TOP_RESULTS)/4_2_repair_capture_grt.spef)
@@ -357,7 +371,10 @@ top-cts-run:
 	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,12,$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
 	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
-	$(call top_placed,design,flow,slow,$(TOP_RESULTS)/4_2_repair_slow2.odb,$(TOP_RESULTS)/4_cts.odb,design,0)
+	$(call top_placed,design,flow,slow,$(TOP_RESULTS)/4_2_repair_slow2.odb,$(TOP_RESULTS)/4_2_repair_design.odb,design,0)
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_LOGS)/4_2_repair_detour2_in.log)
+	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_cts.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef)
+	grep -E 'FLW-119[12]' $(TOP_LOGS)/4_2_repair_detour2.log
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)
 
 top-grt: top-cts

@@ -24,9 +24,11 @@
 # against the slow one's targets, and the AXI4-Lite crossings read 150 ps
 # worse in hold than they are (constraints/bse_top.sdc). ECO_REPAIR = all
 # repairs slew, capacitance, setup and hold, hold repairs hold only,
-# with ECO_HOLD_MARGIN, and design (placed sessions) slew and capacitance
-# only. The flow constraints time the functional clocks
-# only, so the shift and capture modes get hold sessions of their own.
+# with ECO_HOLD_MARGIN, design (placed sessions) slew and capacitance
+# only, and detour (placed sessions) puts repeaters on nets across a
+# partition (detour_crossings below). The flow constraints time the
+# functional clocks only, so the shift and capture modes get hold sessions
+# of their own.
 # Only new and resized cells may move.
 # Every net whose pins were added, resized or moved loses its wires, global
 # routing routes those nets again and the detailed router finishes them,
@@ -63,8 +65,11 @@ if {$::env(ECO_STEP) eq "repair"} {
 if {$::env(ECO_CORNER) ni {slow fast}} {
     error "eco.tcl: ECO_CORNER is $::env(ECO_CORNER), not slow or fast"
 }
-if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold design}} {
-    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all, hold or design"
+if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold design detour}} {
+    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all, hold, design or detour"
+}
+if {$::env(ECO_STEP) ne "placed" && $::env(ECO_REPAIR) eq "detour"} {
+    error "eco.tcl: ECO_REPAIR = detour serves placed sessions only"
 }
 
 set ::env(FLOW_CORNER) $::env(ECO_CORNER)
@@ -91,6 +96,216 @@ if {$::env(ECO_STEP) eq "extract"} {
     slack_line "[file tail $::env(ECO_IN)], $::env(ECO_CORNER)"
     exit
 }
+# ----------------------------------------------------------------------------
+# Repeaters on nets across a partition (ECO_REPAIR = detour)
+# ----------------------------------------------------------------------------
+# The router takes a net across a partition around it, through a channel
+# or the core's margin, since the partitions' abstract leaves few tracks
+# over them: on the ninth pass u_lite_bridge reached
+# u_sequencer/wgt_data[62] by 300 um of M3 and M4 along the south margin,
+# 7.5 kOhm and 61 fF, and its pin read 0.856 ns of slew at sign-off (0.663
+# ns with a BUFx24 in place of its BUFx2). The resizer plans buffers on
+# the straight line over the partition, and the legalizer puts them back
+# beside the driver. This repair takes each net that has a pin over the
+# slew or capacitance limit on a global route's estimate (ECO_SPEF), one
+# driver cell and its loads within ECO_DETOUR_CLUSTER_UM of each other,
+# and whose straight line crosses a partition. It lays the shortest path
+# of three legs through one channel or margin (a horizontal or a vertical
+# gap between the partitions' rows or columns) that crosses no partition,
+# and puts a buffer at each corner of that path and along legs longer than
+# ECO_DETOUR_LEG_UM, so that the router follows the channel and no wire is
+# longer than a leg.
+proc partition_boxes {block} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "bse_panel"} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] != 4} {
+        utl::error FLW 1196 "[llength $boxes] bse_panel instances found, not 4"
+    }
+    return $boxes
+}
+
+# Centres of the gaps between the partitions along one axis (0 for x, 1
+# for y), the core's edges included
+proc gap_centres {boxes axis low high} {
+    set spans {}
+    foreach box $boxes {
+        lappend spans [list [lindex $box $axis] [lindex $box [expr {$axis + 2}]]]
+    }
+    set spans [lsort -unique -integer -index 0 $spans]
+    set centres {}
+    set edge $low
+    foreach span $spans {
+        lassign $span span_low span_high
+        if {$span_low - $edge > 1000} {
+            lappend centres [expr {($edge + $span_low) / 2}]
+        }
+        set edge [expr {max($edge, $span_high)}]
+    }
+    if {$high - $edge > 1000} {
+        lappend centres [expr {($edge + $high) / 2}]
+    }
+    return $centres
+}
+
+proc leg_crosses {boxes x0 y0 x1 y1} {
+    set steps [expr {max(1, int(max(abs($x1 - $x0), abs($y1 - $y0)) / 500))}]
+    for {set i 0} {$i <= $steps} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+        foreach box $boxes {
+            lassign $box xl yl xh yh
+            if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 1190 "unparsed limit line: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc detour_crossings {} {
+    foreach name {ECO_DETOUR_LEG_UM ECO_DETOUR_CLUSTER_UM ECO_DETOUR_BUFFER} {
+        if {![info exists ::env($name)]} {
+            error "eco.tcl: $name is not set"
+        }
+    }
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set boxes [partition_boxes $block]
+    set rows_y [gap_centres $boxes 1 [$core yMin] [$core yMax]]
+    set cols_x [gap_centres $boxes 0 [$core xMin] [$core xMax]]
+    set leg_max [expr {$::env(ECO_DETOUR_LEG_UM) * $dbu}]
+    set cluster [expr {$::env(ECO_DETOUR_CLUSTER_UM) * $dbu}]
+    set master  [[ord::get_db] findMaster $::env(ECO_DETOUR_BUFFER)]
+    if {$master eq "NULL"} {
+        utl::error FLW 1197 "$::env(ECO_DETOUR_BUFFER) not in the library"
+    }
+    set count [dict create nets 0 buffers 0]
+    set seen [dict create]
+    set violators [limit_violators]
+    utl::info FLW 1191 "[llength $violators] pins over the slew or capacitance limits"
+    foreach pin_name $violators {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set sta_net [get_nets -quiet -of_objects $pin]
+        if {$sta_net eq ""} continue
+        set net [sta::sta_to_db_net $sta_net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength $loads] == 0} continue
+        lassign [iterm_point $driver] dx dy
+        set lx_min 1e12; set lx_max -1e12; set ly_min 1e12; set ly_max -1e12
+        foreach load $loads {
+            lassign [iterm_point $load] x y
+            set lx_min [expr {min($lx_min, $x)}]; set lx_max [expr {max($lx_max, $x)}]
+            set ly_min [expr {min($ly_min, $y)}]; set ly_max [expr {max($ly_max, $y)}]
+        }
+        if {$lx_max - $lx_min > $cluster || $ly_max - $ly_min > $cluster} continue
+        set lx [expr {int(($lx_min + $lx_max) / 2)}]
+        set ly [expr {int(($ly_min + $ly_max) / 2)}]
+        if {![leg_crosses $boxes $dx $dy $lx $ly]} continue
+        # The shortest path of three legs through one gap
+        set best ""
+        set best_length 1e15
+        foreach y $rows_y {
+            set corners [list $dx $dy $dx $y $lx $y $lx $ly]
+            set length [expr {abs($dy - $y) + abs($dx - $lx) + abs($ly - $y)}]
+            if {$length < $best_length && ![leg_crosses $boxes $dx $dy $dx $y] &&
+                ![leg_crosses $boxes $dx $y $lx $y] && ![leg_crosses $boxes $lx $y $lx $ly]} {
+                set best $corners
+                set best_length $length
+            }
+        }
+        foreach x $cols_x {
+            set corners [list $dx $dy $x $dy $x $ly $lx $ly]
+            set length [expr {abs($dx - $x) + abs($dy - $ly) + abs($lx - $x)}]
+            if {$length < $best_length && ![leg_crosses $boxes $dx $dy $x $dy] &&
+                ![leg_crosses $boxes $x $dy $x $ly] && ![leg_crosses $boxes $x $ly $lx $ly]} {
+                set best $corners
+                set best_length $length
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 1198 "[$net getName]: no path through a gap"
+            continue
+        }
+        # Buffer points: each corner, and evenly along each leg longer than
+        # the limit; none within 10 um of the driver or the loads
+        set points {}
+        for {set leg 0} {$leg < 3} {incr leg} {
+            lassign [lrange $best [expr {2 * $leg}] [expr {2 * $leg + 3}]] x0 y0 x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set pieces [expr {max(1, int(ceil($length / double($leg_max))))}]
+            for {set i 1} {$i <= $pieces} {incr i} {
+                if {$leg == 2 && $i == $pieces} break
+                set x [expr {int($x0 + ($x1 - $x0) * $i / double($pieces))}]
+                set y [expr {int($y0 + ($y1 - $y0) * $i / double($pieces))}]
+                if {abs($x - $dx) + abs($y - $dy) < 10 * $dbu} continue
+                if {abs($x - $lx) + abs($y - $ly) < 10 * $dbu} continue
+                lappend points [list $x $y]
+            }
+        }
+        if {[llength $points] == 0} continue
+        # A chain of buffers from the driver's net to the loads
+        set feed $net
+        set k [dict get $count buffers]
+        foreach point $points {
+            set buffer [odb::dbInst_create $block $master detour_$k]
+            set out    [odb::dbNet_create $block detour_net_$k]
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $out
+            $buffer setLocation {*}$point
+            $buffer setPlacementStatus PLACED
+            set feed $out
+            incr k
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $feed
+        }
+        dict set count buffers $k
+        dict incr count nets
+        utl::info FLW 1199 [format "%s: %d buffers on a path of %.1f um (straight %.1f um)" [$net getName] \
+            [llength $points] [expr {$best_length / double($dbu)}] \
+            [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]]
+    }
+    utl::info FLW 1192 "[dict get $count nets] nets across a partition, [dict get $count buffers] buffers"
+}
+
 set block [ord::get_db_block]
 # A placed session with ECO_SPEF set (not empty) is timed from that SPEF, a
 # global route's estimate (flow.mk, top_grt_estimate); its new cells' nets
@@ -134,9 +349,12 @@ if {$placed_step} {
     # at sign-off, up to 0.963 ns on 64 fF (runs/top_route.rst). A last
     # session on the placement's estimate, which covers every net, repairs
     # them.
-    set repair_hold [expr {$::env(ECO_REPAIR) ne "design"}]
-    if {!$repair_hold} {
+    set repair_hold [expr {$::env(ECO_REPAIR) ni {design detour}}]
+    if {$::env(ECO_REPAIR) eq "design"} {
         repair_design -slew_margin 20 -cap_margin 20
+    }
+    if {$::env(ECO_REPAIR) eq "detour"} {
+        detour_crossings
     }
     set hold_before [sta::worst_slack_cmd min]
     for {set pass 1} {$repair_hold && $pass <= 4} {incr pass} {

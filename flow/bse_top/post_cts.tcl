@@ -155,4 +155,23 @@ foreach pin $counter_pins {
 utl::info FLW 993 "[llength $counter_pins] phase counter clock pins moved from\
     [$counter_net getName] behind $stages cells"
 
+# ----------------------------------------------------------------------------
+# Setup only in the tree stage's repair
+# ----------------------------------------------------------------------------
+# The shared repair below (flow/post_cts.tcl) meets setup and hold at both
+# corners. At the top it runs before the balance (flow/bse_top/
+# clock_balance.tcl) moves the register arrivals, and on the ninth pass its
+# hold part put in 3,443 buffers, to which the fast session after the
+# balance added 3,355: 9.159% of the top's cell area against 8%
+# (runs/top_route.rst). Hold is left to the sessions after the balance
+# (flow.mk, top-cts-run), which time it on the balanced tree: shift and
+# capture at SS, the flow constraints at SS and FF.
+if {[info commands ::repair_timing_helper_both] eq ""} {
+    rename ::repair_timing_helper ::repair_timing_helper_both
+}
+proc ::repair_timing_helper {args} {
+    utl::info FLW 994 "tree stage repair: setup only"
+    ::repair_timing_helper_both -setup {*}$args
+}
+
 source $::env(FLOW_LIB)/post_cts.tcl
