@@ -67,12 +67,15 @@ ci: cases-check bench bench-panel check-four_state_reset check-four_state_reset-
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
+# SIGNOFF_ARGS passes more options to the whole runs, for example --record
+SIGNOFF_CORES ?= 12
+SIGNOFF_ARGS  ?=
 signoff-panel:
 	$(MAKE) -f flow.mk panel-final
-	$(SIGNOFF) run signoff/bse_panel.toml --out build/signoff/bse_panel
+	$(SIGNOFF) run signoff/bse_panel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_panel
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/bse_top.toml --out build/signoff/bse_top
+	$(SIGNOFF) run signoff/bse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_top
 
 # Bump feed points of the top, from its grid
 top-bumps:
