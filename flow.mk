@@ -262,7 +262,7 @@ define top_placed
 	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(3).lib" \
 	  ECO_STEP=placed ECO_CORNER=$(3) ECO_IN=$(4) ECO_OUT=$(5) ECO_SDC=constraints/bse_top_$(2).sdc \
-	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) \
+	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	  ECO_DETOUR_LEG_UM=$(TOP_DETOUR_LEG_UM) ECO_DETOUR_CLUSTER_UM=$(TOP_DETOUR_CLUSTER_UM) ECO_DETOUR_BUFFER=$(TOP_DETOUR_BUFFER) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
@@ -353,6 +353,14 @@ endef
 # and another after the design session put buffers along a path through
 # one gap, each on a global route of its input (flow/bse_top/eco.tcl,
 # detour_crossings).
+# The ninth pass's routed database read setup up to 38 ps worse than the
+# SS sessions had left it on their estimates, and hold at FF 22 ps worse
+# (-9.5 ps at sign-off against +12 ps); capture mode at FF had no session
+# and read -10.4 ps on 26 sequencer paths into u_panel2. The SS sessions
+# now repair setup to a margin, the FF session's hold margin is 16 ps, and
+# a capture session at FF (placement estimate, 12 ps) follows it.
+TOP_SETUP_MARGIN     := 15
+TOP_FAST_HOLD_MARGIN := 16
 TOP_DETOUR_LEG_UM     := 100
 TOP_DETOUR_CLUSTER_UM := 30
 TOP_DETOUR_BUFFER     := BUFx4_ASAP7_75t_L
@@ -368,9 +376,10 @@ top-cts-run:
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_capture_grt.spef,$(TOP_LOGS)/4_2_repair_slow_in.log)
 	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10,$(TOP_RESULTS)/4_2_repair_capture_grt.spef)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,$(TOP_LOGS)/4_2_repair_fast_in.log)
-	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,12,$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
-	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
-	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
+	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,$(TOP_FAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
+	$(call top_placed,capture_fast,capture,fast,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,hold,12)
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
+	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
 	$(call top_placed,design,flow,slow,$(TOP_RESULTS)/4_2_repair_slow2.odb,$(TOP_RESULTS)/4_2_repair_design.odb,design,0)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_LOGS)/4_2_repair_detour2_in.log)
 	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_cts.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef)

@@ -340,7 +340,11 @@ if {$placed_step} {
         # The sixth pass's routed database had 192 pins over the slew limit
         # at SS after a placed repair without margin (runs/top_route.rst)
         repair_design -slew_margin 20 -cap_margin 20
-        repair_timing -setup -setup_margin 0
+        # ECO_SETUP_MARGIN (ps, 0 when not set): on the ninth pass the
+        # routed database read setup up to 38 ps worse than the sessions'
+        # global-route estimates had left it (runs/top_route.rst)
+        set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+        repair_timing -setup -setup_margin $setup_margin
     }
     # ECO_REPAIR = design repairs slew, capacitance and fanout alone. On the
     # eighth pass the last SS session, timed from a global route's SPEF,
