@@ -263,6 +263,7 @@ define top_placed
 	  MACRO_LIBS="$(TOP_SRAMS) $(PANEL_VIEWS)/bse_panel_$(3).lib" \
 	  ECO_STEP=placed ECO_CORNER=$(3) ECO_IN=$(4) ECO_OUT=$(5) ECO_SDC=constraints/bse_top_$(2).sdc \
 	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+	  ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" \
 	  ECO_DETOUR_LEG_UM=$(TOP_DETOUR_LEG_UM) ECO_DETOUR_CLUSTER_UM=$(TOP_DETOUR_CLUSTER_UM) ECO_DETOUR_BUFFER=$(TOP_DETOUR_BUFFER) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
@@ -360,6 +361,9 @@ endef
 # now repair setup to a margin, the FF session's hold margin is 16 ps, and
 # a capture session at FF (placement estimate, 12 ps) follows it.
 TOP_SETUP_MARGIN     := 15
+# Hold passes may use the HB delay cells (RVT), which give about twice a
+# BUFx2's delay for 1.2 to 1.4 times its area (flow/bse_top/eco.tcl)
+TOP_HOLD_CELLS       := */HB*xp67_ASAP7_75t_R
 TOP_FAST_HOLD_MARGIN := 16
 TOP_DETOUR_LEG_UM     := 100
 TOP_DETOUR_CLUSTER_UM := 30

@@ -360,6 +360,21 @@ if {$placed_step} {
     if {$::env(ECO_REPAIR) eq "detour"} {
         detour_crossings
     }
+    # ECO_HOLD_CELLS (lib cell patterns, none when not set) are freed from
+    # the dont-use list for the hold passes only. The platform's *xp* bars
+    # the HB delay cells: at FF an HB3xp67 gives about 28 ps on 0.087 um2
+    # and a BUFx2 about 15 ps on 0.073 um2, and on the ninth pass the
+    # top's BUFx2 hold buffers were 9.159% of its cell area against 8%.
+    set hold_cells {}
+    if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+        set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
+        if {[llength $hold_cells] == 0} {
+            utl::error FLW 1139 "ECO_HOLD_CELLS $::env(ECO_HOLD_CELLS) matches no cell"
+        }
+    }
+    if {$repair_hold && [llength $hold_cells] > 0} {
+        unset_dont_use $hold_cells
+    }
     set hold_before [sta::worst_slack_cmd min]
     for {set pass 1} {$repair_hold && $pass <= 4} {incr pass} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -367,6 +382,9 @@ if {$placed_step} {
         utl::info FLW 1137 [format "hold pass %d: %.1f ps" $pass [expr {$hold_after * 1e12}]]
         if {$hold_after * 1e12 >= $::env(ECO_HOLD_MARGIN) || $hold_after <= $hold_before} break
         set hold_before $hold_after
+    }
+    if {[llength $hold_cells] > 0} {
+        set_dont_use $hold_cells
     }
     foreach net $held {
         $net setDoNotTouch 0
