@@ -205,6 +205,7 @@ proc detour_crossings {} {
         utl::error FLW 1197 "$::env(ECO_DETOUR_BUFFER) not in the library"
     }
     set count [dict create nets 0 buffers 0]
+    set next_index 0
     set seen [dict create]
     set violators [limit_violators]
     utl::info FLW 1191 "[llength $violators] pins over the slew or capacitance limits"
@@ -282,10 +283,17 @@ proc detour_crossings {} {
         if {[llength $points] == 0} continue
         # A chain of buffers from the driver's net to the loads
         set feed $net
-        set k [dict get $count buffers]
+        set k $next_index
         foreach point $points {
+            # names after those of an earlier detour session
+            while {[$block findInst detour_$k] ne "NULL" || [$block findNet detour_net_$k] ne "NULL"} {
+                incr k
+            }
             set buffer [odb::dbInst_create $block $master detour_$k]
             set out    [odb::dbNet_create $block detour_net_$k]
+            if {$buffer eq "NULL" || $out eq "NULL"} {
+                utl::error FLW 1189 "detour_$k could not be created"
+            }
             [$buffer findITerm A] connect $feed
             [$buffer findITerm Y] connect $out
             $buffer setLocation {*}$point
@@ -297,7 +305,8 @@ proc detour_crossings {} {
             $load disconnect
             $load connect $feed
         }
-        dict set count buffers $k
+        set next_index $k
+        dict incr count buffers [llength $points]
         dict incr count nets
         utl::info FLW 1199 [format "%s: %d buffers on a path of %.1f um (straight %.1f um)" [$net getName] \
             [llength $points] [expr {$best_length / double($dbu)}] \
