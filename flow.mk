@@ -254,9 +254,9 @@ top-cts: top-place
 # (hold). The tree step's multi-corner repair leaves hold on the AXI4-Lite
 # clocks to these sessions (constraints/bse_top.sdc). The router then routes
 # the repaired design once.
-# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN)
-# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN[,SPEF]): SPEF, when
-# given, times the session in place of the placement's estimate
+# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN[,SPEF[,SLACK]]): SPEF,
+# when given, times the session in place of the placement's estimate; SLACK
+# is a detour session's least setup slack for a net to be detoured
 define top_placed
 	mkdir -p $(TOP_LOGS)
 	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
@@ -265,6 +265,7 @@ define top_placed
 	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	  ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" \
 	  ECO_DETOUR_LEG_UM=$(TOP_DETOUR_LEG_UM) ECO_DETOUR_CLUSTER_UM=$(TOP_DETOUR_CLUSTER_UM) ECO_DETOUR_BUFFER=$(TOP_DETOUR_BUFFER) \
+	  ECO_DETOUR_MIN_SLACK_PS=$(9) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
 	grep -E 'FLW-113[0-9]' $(TOP_LOGS)/4_2_repair_$(1).log
@@ -368,6 +369,9 @@ TOP_FAST_HOLD_MARGIN := 16
 TOP_DETOUR_LEG_UM     := 100
 TOP_DETOUR_CLUSTER_UM := 30
 TOP_DETOUR_BUFFER     := BUFx4_ASAP7_75t_L
+# The second detour session follows the last setup repair, so it leaves a
+# net whose loads have less setup slack than this (ps) as it is
+TOP_DETOUR_MIN_SLACK_PS := 150
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
@@ -386,7 +390,7 @@ top-cts-run:
 	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
 	$(call top_placed,design,flow,slow,$(TOP_RESULTS)/4_2_repair_slow2.odb,$(TOP_RESULTS)/4_2_repair_design.odb,design,0)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_LOGS)/4_2_repair_detour2_in.log)
-	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_cts.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef)
+	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_cts.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_DETOUR_MIN_SLACK_PS))
 	grep -E 'FLW-119[12]' $(TOP_LOGS)/4_2_repair_detour2.log
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)
 

@@ -204,7 +204,7 @@ proc detour_crossings {} {
     if {$master eq "NULL"} {
         utl::error FLW 1197 "$::env(ECO_DETOUR_BUFFER) not in the library"
     }
-    set count [dict create nets 0 buffers 0]
+    set count [dict create nets 0 buffers 0 kept 0]
     set next_index 0
     set seen [dict create]
     set violators [limit_violators]
@@ -239,6 +239,26 @@ proc detour_crossings {} {
         set lx [expr {int(($lx_min + $lx_max) / 2)}]
         set ly [expr {int(($ly_min + $ly_max) / 2)}]
         if {![leg_crosses $boxes $dx $dy $lx $ly]} continue
+        # A path through a gap adds a buffer's delay at each corner and along
+        # each long leg. After the repair sessions no later session mends
+        # setup, and on the tenth pass's first run the second detour session
+        # put five buffers on a downlink input at -94 ps, which the global
+        # route then read at -257 ps. With ECO_DETOUR_MIN_SLACK_PS set, a net
+        # whose loads have less setup slack keeps its wire.
+        if {[info exists ::env(ECO_DETOUR_MIN_SLACK_PS)] && $::env(ECO_DETOUR_MIN_SLACK_PS) ne ""} {
+            set slack 1e30
+            foreach load [get_pins -of_objects $sta_net -filter "direction==input"] {
+                set load_slack [get_property $load slack_max]
+                if {$load_slack ne "INF" && $load_slack < $slack} {
+                    set slack $load_slack
+                }
+            }
+            if {$slack < $::env(ECO_DETOUR_MIN_SLACK_PS)} {
+                utl::info FLW 1188 [format "%s kept: setup slack %.1f ps" [$net getName] $slack]
+                dict incr count kept
+                continue
+            }
+        }
         # The shortest path of three legs through one gap
         set best ""
         set best_length 1e15
@@ -312,7 +332,8 @@ proc detour_crossings {} {
             [llength $points] [expr {$best_length / double($dbu)}] \
             [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]]
     }
-    utl::info FLW 1192 "[dict get $count nets] nets across a partition, [dict get $count buffers] buffers"
+    utl::info FLW 1192 "[dict get $count nets] nets across a partition, [dict get $count buffers] buffers,\
+        [dict get $count kept] kept for their setup slack"
 }
 
 set block [ord::get_db_block]
