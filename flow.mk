@@ -171,7 +171,7 @@ PANEL_VIEW_DEPS  := $(if $(filter 6_final,$(PANEL_VIEW_STAGE)),panel-final)
 panel-views: $(PANEL_VIEW_DEPS)
 	cd $(FLOW_ROOT) && $(STAGE) $(PANEL_KEYS)/views_$(PANEL_VIEW_STAGE) \
 	  $(PANEL_RESULTS)/$(PANEL_VIEW_STAGE).odb constraints/bse_panel.sdc constraints/bse_panel_views.sdc \
-	  flow/write_views.tcl flow/pin_metal.tcl flow/read_corner.tcl flow/setup.tcl \
+	  flow/write_views.tcl flow/read_corner.tcl flow/setup.tcl \
 	  -- $(MAKE) -f $(FLOW_MK) --no-print-directory panel-views-run
 
 panel-views-run:

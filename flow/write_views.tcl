@@ -39,7 +39,4 @@ write_timing_model -library_name bse_panel_$::env(FLOW_CORNER) \
 # channel, where global routing overflowed. M6 is then 38% blocked.
 if {$::env(FLOW_CORNER) eq "slow"} {
     write_abstract_lef $::env(VIEW_DIR)/bse_panel.lef
-    source $::env(PROJECT_ROOT)/flow/pin_metal.tcl
-    utl::info FLW 961 "[merge_pin_metal $::env(VIEW_DIR)/bse_panel.lef] obstruction rectangles\
-        moved into the signal pins that they continue"
 }
