@@ -82,7 +82,15 @@ top-bumps:
 	$(FLOW_ENV) BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUT=signoff/bse_top.bumps.toml \
 	  openroad -threads 1 -exit -no_init flow/bse_top/bump_map.tcl
 
-signoff: signoff-panel signoff-top own-checks
+# Each part runs even when one before it fails (a sign-off run that is not
+# PASS ends with an error), and the target fails if any part failed. On the
+# tenth pass make stopped at the top's failed run and left the own checks out.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-panel || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks of the targets that sign-off does not measure (checks/)
