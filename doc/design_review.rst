@@ -220,3 +220,22 @@ clocking.
      - serious
      - Chains take ports 32 to 39 (``SCAN_PORT_OFFSET``).
      - ``check-scan_shift`` (found on the placed top)
+   * - F5
+     - A net between the strip and the spine is routed around the partition between them, about
+       300 um of M3 and M4 along a channel, since the abstract leaves few horizontal tracks over
+       a partition; the resizer's buffers for it are legalized beside the driver, and 125 pins
+       broke the slew limit (ninth pass, up to 0.856 ns; 0.663 ns behind a BUFx24).
+     - serious
+     - Detour sessions put buffers at the corners of a path through one gap between the
+       partitions (``flow/bse_top/eco.tcl``), the second one only on nets with 150 ps of setup
+       slack.
+     - run ``top_route`` tenth pass; ``signoff`` electrical
+   * - F6
+     - The abstract held a pin's own wire below the pin as an obstruction, so the top's wire
+       ending on the pin had its end-of-line keep-out on it: 10 router violations at three
+       ingest pins of the south partitions in every pass.
+     - minor
+     - Open. Moving those rectangles into the pin's port (tenth pass) left the keep-outs, now
+       against the pin's own metal (12 on six nets), and was taken back; the top's wire ends
+       inside the pin. Keeping M5 free under the pins inside the partition is not tried.
+     - run ``top_route`` tenth pass; ``signoff`` routing

@@ -204,6 +204,33 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 909
      - 21
      - 6,703
+   * - ``top_route`` 10
+     - be77441
+     - global route
+     - -78.1
+     - -283.4
+     - -12.4
+     - 548
+     - n/a
+     - 6,657
+   * - ``top_route`` 10, guard
+     - be77441
+     - global route
+     - -21.8
+     - -60.4
+     - -13.2
+     - 622
+     - n/a
+     - 6,655
+   * - ``top_route`` 10 final
+     - be77441
+     - sign-off, no ECO
+     - -58.6
+     - -113.6
+     - -11.8
+     - 548
+     - 32
+     - 6,656
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -231,3 +258,9 @@ feed buffers ahead of the lifted clock gates, the balance in one-stage sessions,
 session), at global route read as ``top_route`` 8 was; ``top_route`` 9 final gives sign-off's worst
 setup at SS (an output budget) and its sum over the two endpoints that miss (-14.3 and -37.9 ps),
 sign-off's func FF hold, the router's count after six rounds and the flow's final cell area.
+``top_route`` 10 is the tenth pass, ``make signoff`` of commit 7bace9c in a fresh clone (detour
+sessions, setup-only tree repair, HB hold cells, margins), at global route read as ``top_route`` 9
+was; ``top_route`` 10, guard is the same run's database before its second detour session, with
+that session run again at commit 54417fc and globally routed in the main build (not routed
+further); ``top_route`` 10 final gives sign-off's func SS setup and its sum over the 4 endpoints
+that miss, sign-off's func FF hold, the router's count after six rounds and sign-off's cell area.

@@ -540,3 +540,89 @@ read 42 ps worse across the hierarchy; the crossing from the north ingest regist
 clocked late. The hold misses are at FF on paths from the sequencer into the partitions. The
 hold buffer share stays over 8%: the tree stage's own repair put in 3,443 buffers before the
 balance and the FF session 3,355 (``runs/top_route.rst``).
+
+Tenth pass: make signoff from a clean clone
+--------------------------------------------
+
+A new clone with an empty build folder, built in three steps: ``make -f flow.mk panel-views`` at
+commit 4df3f76 (09:49 to 10:30, the partition to its views); ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=11`` at 75d4734 (the partition's whole run, its views again with the abstract
+change, the top's synthesis and placement), stopped at 11:08 in the top's tree stage to take a
+fix of the detour session's names; and the same command at 7bace9c (RTL be77441; 11:08 to
+14:31), which found the stage keys of the steps before unchanged and ran the partition's whole
+run, the top's tree stage, routing and GDS, and the top's whole run. The clone
+stands outside the project's folder, so ``lock`` is not applicable in both runs. The partition's
+views and final database came out byte for byte as the main build's, and its whole run gave
+``SIGNOFF PASS bse_panel: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+goals, faults, record`` with the recorded figures unchanged. The top's run failed, and make
+stopped there (since changed: ``make signoff`` now runs every part and fails at the end); the own
+checks were then run in the same clone with ``make own-checks``. The top's tool lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  crossings    8 of 8 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 146 s
+    OPEN  electrical   13 of 25 items passed, 148 s
+    OPEN  slack        63 of 72 items passed, 150 s
+    PASS  corners      17 of 17 items passed, 151 s
+    PASS  bench        16 of 16 items passed, 200 s
+    PASS  coverage     5 of 5 items passed, 280 s
+    FAIL  macros       14 of 15 items passed, 310 s
+    PASS  gatesim      24 of 24 items passed, 316 s
+    PASS  power        4 of 4 items passed, 350 s
+    PASS  rtl          7 of 7 items passed, 496 s
+    PASS  ir           2 of 2 items passed, 535 s
+    PASS  exceptions   3 of 3 items passed, 555 s
+    FAIL  clocks       24 of 26 items passed, 556 s
+    PASS  constrained  33 of 33 items passed, 556 s
+    PASS  sdc          43 of 43 items passed, 559 s
+    OPEN  lvs          6 of 7 items passed, 588 s
+    OPEN  routing      4 of 9 items passed, 845 s
+    PASS  mutants      2 of 2 items passed, 1151 s
+    PASS  drc          3 of 3 items passed, 1526 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL bse_top (not signed off): 21 passed; failed: macros, clocks; open: routing, lvs, slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The failed and open items, with the tool's figures:
+
+- ``macros``: ``lef/bse_panel``: ``9 differences from the LEF that the layout was made with: the
+  obstructions on M4, the obstructions on M5, pin bist_fail[3], pin clk, pin ing_data[0] and 4
+  more``. These are the rectangles that ``flow/pin_metal.tcl`` moved from OBS into seven pins:
+  sign-off compares the views' LEF with its own abstract of the partition's layout. The change is
+  taken back (commit 09e20e2), and the item passed on every pass before it.
+- ``clocks``: port skew of ``core_clk`` at SS (func and bist) 45.9 ps against 45.2 ps, 9 of 1,431
+  port registers over, latest ``u_core/u_ingest/ing_data[24]`` at 0.5824 ns against a mean of
+  0.5365 ns; TT and FF within.
+- ``slack``: setup func and bist SS -58.6 ps, 4 endpoints missing by 113.6 ps in all (worst
+  ``dl_in_data[170]`` into ``u_dl_bus/stage0_data[170]``, through the second detour session's
+  buffers; the guard of commit 54417fc leaves such nets alone); hold func and bist FF -11.8 ps on
+  11 endpoints and TT -5.1 ps on 2 (``s_axil_wdata[27]`` into ``u_axil/request_wdata[27]``);
+  capture hold -8.5 ps SS (``dl_in_data[224]``), -7.0 ps TT and -8.8 ps FF. Shift passes.
+- ``electrical``: slew, 12 pins over 0.32 ns at SS and 5 at TT and FF, in every mode (worst
+  ``place13706/A`` 0.425 ns, then ``place13581/A`` 0.399 ns), against 125, 78 and 76 on the ninth
+  pass: the detour sessions took the sequencer's nets through the gaps.
+- ``routing``: 32 router violations: the 12 M5 end-of-line keep-outs at the south partitions'
+  ingest pins (six nets, see ``runs/top_route.rst``), and 20 on four nets inside the partitions'
+  abstract gaps: ``net20417`` and ``net20425`` in ``u_panel1`` at (249 to 251, 198 to 205) um,
+  the spot of the ninth pass's ``net23781``, ``ingest_west_51_net`` in ``u_panel0`` at (124.8 to
+  126.6, 175.5) um, the spot of the ninth pass's ``ingest_west_174_net``, and
+  ``u_core/u_bist/net16186`` in ``u_panel3`` at (206.5, 64.5) um, on M4 to M6.
+- ``lvs``: 3 shorts, VDD to ``net20417`` and ``u_core/u_bist/net16186``, VSS to ``net20425``, and
+  ``ingest_west_51_net`` to the inside of ``u_panel0``: the router's shorts above.
+- ``goals``: ``bench_cycles`` 2,347 against the locked 1,400, the figure for 8 fine multiplies.
+
+``drc``, ``ir``, ``levels``, ``gatesim``, ``equiv``, ``rtl``, ``crossings``, ``sdc``, ``power``
+and ``mutants`` pass. ``--record`` wrote the top's 15 figures to ``runs/signoff.csv`` (the ninth
+pass's before): setup -58.6 ps, hold -11.8 ps, 6,656 um2 of cell area, 708,745 um of wire and
+115.82 mW.

@@ -11,9 +11,8 @@ one hardened partition, `bse_panel`, with 23 SRAMs.
 
 The picture shows `bse_panel` after placement (run `fine4_place`): the five 256x128 SRAMs stand as
 two facing pairs and a single against the south edge, and the logic fills the north band and the
-side that faces the spine. The routed top of the eighth pass (partitions drawn as their abstracts,
-the straight M7 crossings over both columns, the strip with the top's SRAMs to the east) is in
-[runs/bse_top_route8.png](runs/bse_top_route8.png).
+side that faces the spine. The routed top of the tenth pass (partitions drawn as their
+abstracts, the strip with the top's SRAMs to the east) is in [runs/bse_top_route10.png](runs/bse_top_route10.png).
 
 The datasheet is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review findings with their cover are in
@@ -26,37 +25,61 @@ The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` ga
 partition rebuilt from the committed files (RTL be77441, the rank list change included), with
 every figure within the record ([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)).
 
-The top, and so the design, is not signed off. Its latest figures come from the ninth pass
-(flow commit c00a8ca, RTL be77441), from this machine's runs of that commit on the eighth
-pass's placement and partition views ([top_route](runs/top_route.rst)). The pass found
-why the top's clock tree clocked its east half late: the `lite_clk` clock gate, lifted up the
-tree, hung 220 um of wire on a level-1 net. A feed buffer now takes that wire (and those of the
-two other lifted gates), and the clock balance runs as one-stage sessions, each on a new global
-route's estimate. At global route SS setup read -17.8 ps (eighth pass -179.5 ps) and FF hold
--9.3 ps, with 909 tracks of overflow (eighth pass 542).
+The top, and so the design, is not signed off. Its latest figures come from the tenth pass,
+built in a fresh clone with an empty build folder (RTL be77441; [top_route](runs/top_route.rst), [signoff_top_whole](runs/signoff_top_whole.rst)):
+`make -f flow.mk panel-views` at commit 4df3f76 built the partition, a first `make signoff` at
+75d4734 the partition's new views and the top's synthesis and placement before it was stopped in
+the top's tree stage to take a fix, and `make signoff` at commit 7bace9c, whose stage keys held
+for those stages, the rest. The partition came out byte for byte as the main build had it, and
+its whole run gave SIGNOFF PASS again (26 checks; `lock` is not applicable in a clone outside the
+project's folder).
 
-The ninth pass's whole run (`signoff run signoff/bse_top.toml --record`, on its final
-database, [signoff_top_whole](runs/signoff_top_whole.rst)) gave SIGNOFF FAIL: 23 checks passed
-(drc, ir, levels, gatesim, equiv, rtl, crossings, sdc, corners, power, mutants and the rest).
-Every item of `clocks` passed, the port skew among them for the first time (33.5 ps at SS,
-38.8 ps at TT, 42.9 ps at FF against 45.2 ps). The check still reads FAIL, only because its
-pending row from the eighth pass was still listed, and that row is now gone from
-[signoff/pending](signoff/pending). Five items stay open, each listed there with its figure:
+The pass found why the sequencer's nets broke the slew limit: the router takes a net between the
+strip and the spine around the partition between them, about 300 um along a channel, and no
+buffer of the resizer's could stay on that path. Detour sessions now put buffers at the corners
+of a path through one gap. The tree stage's repair at the top meets setup only, and the hold
+sessions may use the HB delay cells.
 
-- `slack`: setup -14.3 ps on one downlink input and -37.9 ps on one downlink output at SS; hold
-  -9.5 ps at FF on 10 endpoints, capture hold -10.4 ps at FF on 26 (eighth pass: -54.0 ps at SS
-  on 351 downlink inputs);
-- `electrical`: slew on 125 pins at SS (eighth pass 128), the sequencer's long nets from
-  `u_lite_bridge`;
-- `routing`: 21 router violations, the 10 end-of-line keep-outs at the south partitions' ingest
-  pins and 11 on four nets, three of them routed through the gaps of the partitions' abstracts;
-- `lvs`: the router's three shorts (VDD and VSS to three repair and ingest nets);
+The tenth pass's top run gave SIGNOFF FAIL: 21 checks passed (drc, ir, levels, gatesim, equiv,
+rtl, crossings, sdc, power, mutants and the rest). Slew fell to 12 pins at SS (ninth pass 125).
+Failed or open, each listed in [signoff/pending](signoff/pending) with its figure:
+
+- `macros`: the partition's LEF differed from sign-off's abstract of its layout in nine places,
+  the rectangles that a change of this pass had moved from obstructions into seven pins to cure
+  the end-of-line keep-outs at the ingest pins. It did not cure them, and it is taken back
+  (commit 09e20e2);
+- `clocks`: port skew 45.9 ps at SS against 45.2 ps, on 9 of 1,431 port registers (ninth pass
+  33.5 ps); TT and FF within;
+- `slack`: setup -58.6 ps at SS on 4 endpoints, through buffers that the second detour session
+  put on downlink inputs; hold -11.8 ps at FF on 11 endpoints (`s_axil_wdata[27]` into
+  `u_axil`); capture hold -8.8 ps at FF;
+- `electrical`: slew on 12 pins at SS, worst 0.425 ns;
+- `routing`: 32 router violations, the 12 end-of-line keep-outs at the south partitions' ingest
+  pins and 20 on four nets in the gaps of the partitions' abstracts, two of those spots the same
+  as the ninth pass's;
+- `lvs`: the router's three shorts;
 - `goals`: the locked latency limit is the figure for 8 fine multiplies (below).
 
+After that run, commit 54417fc keeps the second detour session off nets with under 150 ps of
+setup slack. On the run's own database before that session, a global route then read SS setup
+-21.8 ps and FF hold -13.2 ps with 622 tracks of overflow, where the run had read -78.1 ps and
+-12.4 ps with 548. That flow has not been routed. In its flow and build files HEAD differs from the
+run's commit only by that guard, the revert above and the `make signoff` recipe, which now runs the own checks even when a
+whole run fails (the tenth pass's make stopped at the top's run, and its own checks were run
+after it with `make own-checks` in the same clone).
+
 The run wrote the top's figures to [runs/signoff.csv](runs/signoff.csv). Own checks on its final
-databases pass except the top's hold-buffer share (9.159% against 8%), flat timing (func SS setup
--57 ps on a downlink input, FF hold down to -24 ps in capture; SS hold met in every mode) and the
-top's own-area utilization (22.4%).
+databases (`make own-checks` in the same clone) pass four-state reset, scan shift (40 of 40
+chains), BIST gate (23 SRAMs), SLVT share (0.643%), full-toggle shift IR (0.909%) and shift-phase
+spacing (4.764 ns at SS), and miss the top's hold-buffer share (8.349% against 8%; ninth pass
+9.159%), flat timing (func SS setup -95 ps on 34 endpoints, FF hold -12 ps in func and -11 ps in
+capture; shift and SS hold met) and the top's own-area utilization (22.3%).
+
+The ninth pass's whole run (flow c00a8ca) left open `slack` (setup -14.3 ps and output setup
+-37.9 ps, FF hold -9.5 ps, capture FF hold -10.4 ps), `electrical` (125 pins), `routing` (21),
+`lvs` (3 shorts) and `goals`, with every `clocks` item passed (port skew 33.5 ps at SS). Its own
+checks missed the top's hold-buffer share (9.159%), flat timing and the top's own-area
+utilization (22.4%).
 
 The eighth pass's whole run (flow 102f755) left open `slack` (setup -5.5 ps, hold -54.0 ps at SS
 on the downlink inputs), `clocks` (port skew 76.5 ps at SS), `electrical` (128 pins), `routing`
@@ -173,6 +196,19 @@ Each figure names its run and commit.
 | Top own-area utilization, ninth pass | 52% | 22.4% | `check-top_own_utilization`, c00a8ca |
 | Scan shift, BIST gate, shift-phase spacing, ninth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.766 ns | own checks on the final top, c00a8ca |
 | Flat timing, ninth pass | 0 | func SS setup -57 ps (85 endpoints), FF hold -13 ps; shift FF hold -10 ps; capture FF hold -24 ps; SS hold met | `check-flat_timing`, c00a8ca |
+| Partition, whole run in a fresh clone, tenth pass | SIGNOFF PASS | PASS, 26 checks (`lock` not applicable outside the project's folder), figures unchanged | `make signoff`, 7bace9c |
+| Top, func, CUGR global route, tenth pass | setup 0 at SS, hold 0 | -78.1 ps SS setup (TNS -283.4 ps), -12.4 ps FF hold, 548 tracks over | `top_route` tenth pass, 7bace9c |
+| Top, func, CUGR global route, second detour session with the slack guard | setup 0 at SS, hold 0 | -21.8 ps SS setup (TNS -60.4 ps), -13.2 ps FF hold, 622 tracks over (not routed) | `top_route` tenth pass, 54417fc |
+| Top detailed routing, tenth pass | 0 violations | 32 after six rounds (12 at the south partitions' ingest pins, 20 on four nets in the abstracts' gaps) | `top_route` tenth pass, 7bace9c |
+| Top, every mode, SS setup and FF hold (extracted, no ECO), tenth pass | 0 | setup -58.6 ps (4 downlink inputs); hold -11.8 ps FF (11 endpoints); capture hold -8.5 ps SS, -8.8 ps FF | whole top run, 7bace9c |
+| Top port skew, tenth pass | 45.2 ps | 45.9 ps SS (9 registers over), TT and FF within | whole top run, 7bace9c |
+| Top slew, tenth pass | 0.32 ns | 12 pins over at SS (worst 0.425 ns) | whole top run, 7bace9c |
+| Top static IR, DRC, LVS (traced), tenth pass | 1.7%, clean | IR passed; DRC passed; LVS 3 shorts (router's, in the abstracts' gaps) | whole top run, 7bace9c |
+| Top power, sustained workload, tenth pass | none | 115.82 mW | whole top run, 7bace9c |
+| Top SLVT share, hold buffers, full-toggle shift IR, tenth pass | 25%, 8%, 1.7% | 0.643%, 8.349% (miss), 0.909% | own checks on the final top, 7bace9c |
+| Top own-area utilization, tenth pass | 52% | 22.3% | `check-top_own_utilization`, 7bace9c |
+| Scan shift, BIST gate, shift-phase spacing, tenth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.764 ns | own checks on the final top, 7bace9c |
+| Flat timing, tenth pass | 0 | func SS setup -95 ps (34 endpoints), FF hold -12 ps; capture FF hold -11 ps; shift and SS hold met | `check-flat_timing`, 7bace9c |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
@@ -204,48 +240,49 @@ safe side.
   the `rtl` register pairing, placement, macros, grid, power, LVS (traced), DRC, crossings, SDC,
   corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
   exceptions checks.
-- Own checks passing on the ninth pass's final top: four-state reset, scan shift (40 of 40
-  chains), BIST gate (23 SRAMs), SLVT share (0.866%), full-toggle shift IR (0.910%) and
-  shift-phase spacing (4.766 ns at SS).
-- The top's clock port skew: every item of sign-off's `clocks` passed on the ninth pass (33.5,
-  38.8 and 42.9 ps at SS, TT and FF against 45.2 ps), after the feed buffers ahead of the lifted
-  clock gates and the balance in one-stage sessions.
-- The top's static IR, DRC, `structure` and `levels` pass in the sixth, eighth and ninth passes' runs.
+- Own checks passing on the tenth pass's final top: four-state reset, scan shift (40 of 40
+  chains), BIST gate (23 SRAMs), SLVT share (0.643%), full-toggle shift IR (0.909%) and
+  shift-phase spacing (4.764 ns at SS).
+- The top's static IR, DRC, `structure` and `levels` pass in the sixth, eighth, ninth and tenth
+  passes' runs.
+- Both levels built to GDS by the make targets in a fresh clone with an empty build folder, and
+  both whole runs made by `make signoff` (tenth pass, commits 4df3f76, 75d4734 and 7bace9c in
+  turn, see Status); the partition came out byte for byte as before and passed again.
 - Both levels rebuilt from the committed files on a new machine with an empty build folder; the
   partition gave its recorded figures and passed its whole run again.
 
 ### Open
 
-Figures below are the ninth pass's (flow c00a8ca, [top_route](runs/top_route.rst) and
-[signoff_top_whole](runs/signoff_top_whole.rst)) unless another pass is named.
+Figures below are the tenth pass's (`make signoff` of commit 7bace9c in a clean clone,
+[top_route](runs/top_route.rst) and [signoff_top_whole](runs/signoff_top_whole.rst)) unless
+another pass is named.
 
-- Setup and hold (sign-off): -14.3 ps at SS on `dl_in_data[67]` into its stage-0 register and
-  -37.9 ps on the output `dl_out_data[408]`; hold -9.5 ps at FF on 10 endpoints (from
-  `u_lite_bridge` into `u_core/u_coarse` scan inputs), capture hold -10.4 ps at FF on 26 (the
-  sequencer into `u_panel2`) and -4.7 ps at SS on one. Paths that the repair sessions met on
-  global-route estimates and that the routed wires moved by a few ps.
-- Slew: 125 pins over 0.32 ns at SS, worst `u_core/u_fine/u_sequencer/wgt_data[62]/D` at
-  0.856 ns. The nets from `u_lite_bridge` to the sequencer cross a partition, and the last slew
-  session's buffers for the crossing are legalized beside their drivers, so a BUFx2 still drives
-  about 60 fF. A scratch second slew pass on the legalized placement's estimate found only 20
-  nets over, so the placement's estimate reads these nets lighter than their routes; a slew
-  pass on a global route's estimate after the last session has not been run.
-- Routing and LVS: 21 router violations after six rounds, 10 of them the M5 end-of-line keep-outs
-  at the south partitions' ingest pins (every pass) and 11 on four nets, three of which the router
-  took down from M7 into the gaps that the partitions' abstract leaves on M4 to M6, where they
-  short to the partitions' M6 supply pins; LVS reports those as its three shorts. Blocking M1 to
-  M5 over the partitions, as the plan's layer split intends, overflowed at global route (4,907
-  tracks on the eighth pass's tree database, against 542).
-- Flat timing: func SS setup -57 ps on 85 endpoints (the same downlink input, then the north
-  ingest crossing into `u_panel2` at -25 ps, eighth pass -98 ps); FF hold -13 ps in func, -10 ps
-  in shift, -24 ps in capture; SS hold met in every mode.
-- Hold buffers on the top: 9.159% of cell area against 8%. The tree stage's own two-corner repair
-  puts in 3,443 before the balance changes the arrivals; leaving out its hold part at the top has
-  not been tried.
-- A full top pass takes about 3 h 30 min on this machine from the floorplan (placement
-  11 minutes, tree stage with the balance and sessions 37, global route 5, detailed routing
-  1 h 43 min, fill and GDS 4; ninth pass), plus about an hour of sign-off and own checks.
-- The top's own-area utilization (R17): 22.4% on the ninth pass's final database against 52%, which no
+- Setup and hold (sign-off): setup -58.6 ps at SS on 4 downlink inputs, through buffers of the
+  second detour session; commit 54417fc keeps that session off nets under 150 ps of slack (global
+  route of the same input: -21.8 ps; not routed). Hold -11.8 ps at FF on 11 endpoints
+  (`s_axil_wdata[27]` into `u_axil`), capture hold -8.5 ps at SS, -8.8 ps at FF. The repair
+  sessions met these on global-route estimates (FF hold to +16 ps), and the routed wires moved
+  them by 20 to 30 ps.
+- Clock port skew: 45.9 ps at SS against 45.2 ps on 9 port registers (ninth pass 33.5 ps).
+- Slew: 12 pins over 0.32 ns at SS (worst `place13706/A`, 0.425 ns), from 125 on the ninth pass.
+- Routing and LVS: 32 router violations after six rounds. The 12 M5 end-of-line keep-outs at three
+  ingest pins of the south partitions stay: the top's wire ends inside the pin and its keep-out
+  lies on the partition's metal below, as obstruction or, with this pass's change, as pin. Keeping
+  M5 free under those pins inside the partition is not tried. The other 20 lie on four nets that
+  the router took down from M7 into the gaps of the partitions' abstract on M4 to M6, two of them
+  at the same spots as on the ninth pass, where they short to the partitions' supply straps; LVS
+  reports those as its three shorts. Blocking M1 to M5 over the partitions overflowed at global
+  route (4,907 tracks on the eighth pass's tree database, against 542).
+- The partition LEF change of this pass failed sign-off's `macros` comparison; it is taken back.
+- Flat timing: func SS setup -95 ps on 34 endpoints (the downlink inputs above, then the
+  crossing into `u_panel2`), FF hold -12 ps in func and -11 ps in capture; shift and SS hold met.
+- Hold buffers on the top: 8.349% of cell area against 8% (5,455 buffers, 555.7 um2; ninth pass
+  9.159%), after the setup-only tree repair and the HB cells.
+- A full top pass takes about 3 h 20 min on this machine from the floorplan (tree stage with the
+  balance and the sessions about 52 minutes beside other runs, global route 5, detailed routing
+  1 h 43 min on 12 threads, fill and GDS 5; tenth pass), plus about 25 minutes for the top's
+  whole run and 25 for the own checks.
+- The top's own-area utilization (R17): 22.3% on the tenth pass's final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
   multiplies. At the built value of 4 the specification allows 2,400, so the item stands in
@@ -258,13 +295,12 @@ Figures below are the ninth pass's (flow c00a8ca, [top_route](runs/top_route.rst
   done, and the other engines run the same 256 addresses from the same start, so the finish
   cycle and the fail flags are unchanged. A trial with that mutant and a stuck bit at address
   0x5A of a partition bank gave the same fail flags and finish cycle as the unmutated design.
-- `make signoff` from a clean checkout has not been run end to end as one command. On the
-  machine of the eighth pass, which started with an empty build folder, every stage of both
-  levels ran from the committed files through its make target, except the eighth pass's second
-  SS session, which was run on the tree stage's database by the recipe's own make macros. The
-  ninth pass ran `make -f flow.mk top-grt` and `make -f flow.mk top-final TOP_ECO=0` on commit
-  c00a8ca with no exception; its floorplan, placement and partition views are the eighth pass's,
-  whose stage keys held. The sign-off runs were started by hand with `--record` and `-j`.
+- `make signoff` as one uninterrupted command from an empty build folder has still not been run:
+  in the tenth pass's clone the partition's stages came from `make -f flow.mk panel-views` at
+  4df3f76 and the top's synthesis and placement from a first `make signoff` at 75d4734, stopped
+  to take a fix; `make signoff` at 7bace9c reused them by their stage keys, did the rest, and
+  stopped at the top's failed whole run, so the own checks were run after it with `make
+  own-checks`. The recipe now runs every part; the changed recipe has not been run end to end.
 
 ## Tools
 
@@ -285,7 +321,8 @@ lock,design,bench,coverage,mutants` on each level, the four-state reset check (a
 failing on a spoiled copy), the partition's flow through placement with its floorplan check (and
 that check seen failing), and `signoff run --early` on the placed partition and on the top's
 synthesized netlist. From a clean clone with an empty `HOME` it passed in 12 minutes 36 seconds
-on 15 cores (commit 4bf2870, beside no other run).
+on 15 cores (commit 4bf2870, beside no other run), and in 20 minutes 19 seconds at commit 7bace9c
+beside the tenth pass's `make signoff`, which held 11 of the 15 cores.
 
 ## Building
 
@@ -301,6 +338,8 @@ on 15 cores (commit 4bf2870, beside no other run).
     make own-checks           # the own checks in checks/, each on the final databases
     make own-checks-bad       # each own check on its spoiled input, which must fail
     make signoff              # both levels from their sources, whole sign-off runs, own checks
+                              # (SIGNOFF_ARGS=--record writes runs/signoff.csv, SIGNOFF_CORES
+                              # sets the runs' cores, 12 by default)
 
 Every flow stage saves its database and runs again only when the content of its inputs has
 changed (`flow/stage.sh`). Detailed routing is pinned to 8 threads on the partition and 12 on the
