@@ -321,8 +321,9 @@ lock,design,bench,coverage,mutants` on each level, the four-state reset check (a
 failing on a spoiled copy), the partition's flow through placement with its floorplan check (and
 that check seen failing), and `signoff run --early` on the placed partition and on the top's
 synthesized netlist. From a clean clone with an empty `HOME` it passed in 12 minutes 36 seconds
-on 15 cores (commit 4bf2870, beside no other run), and in 20 minutes 19 seconds at commit 7bace9c
-beside the tenth pass's `make signoff`, which held 11 of the 15 cores.
+on 15 cores (commit 4bf2870, beside no other run), in 20 minutes 19 seconds at commit 7bace9c
+beside the tenth pass's `make signoff`, which held 11 of the 15 cores, and in 14 minutes
+19 seconds at commit e9a30a7 beside a 4-thread flow run.
 
 ## Building
 
