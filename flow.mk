@@ -193,7 +193,11 @@ panel-views-run:
 TOP_KEYS   := $(FLOW_BUILD)/bse_top/keys
 TOP_REPORT := $(FLOW_BUILD)/bse_top/reports
 TOP_SRAMS  := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-TOP_COMMON := flow/bse_top/config.mk constraints/bse_top.sdc constraints/bse_top_flow.sdc \
+# The top's stage keys hash this file too, since its recipes hold the
+# sessions of the tree stage. The partition's keys do not (its recipes have
+# stayed as they are since the partition's views were fixed), so a change
+# to a partition recipe needs its stage keys removed by hand.
+TOP_COMMON := flow.mk flow/bse_top/config.mk constraints/bse_top.sdc constraints/bse_top_flow.sdc \
               flow/setup.tcl flow/strict_sdc.tcl $(PANEL_VIEWS)/bse_panel.lef \
               $(PANEL_VIEWS)/bse_panel_slow.lib $(PANEL_VIEWS)/bse_panel_fast.lib
 
@@ -372,6 +376,16 @@ TOP_DETOUR_BUFFER     := BUFx4_ASAP7_75t_L
 # The second detour session follows the last setup repair, so it leaves a
 # net whose loads have less setup slack than this (ps) as it is
 TOP_DETOUR_MIN_SLACK_PS := 150
+# Last hold sessions, on a global route of the second detour session's
+# result: at FF in the flow constraints, then capture at FF and at SS. On
+# the tenth pass the FF session had left +16 ps on its estimate and the
+# capture sessions +12 (FF) and +20 ps (SS, placement estimate), and the
+# sessions after them (slow2 resized 138 cells, design added 453 buffers,
+# detour2 27) took the routed database to -11.8 ps in func at FF
+# (s_axil_wdata[27] into u_axil) and -8.8 ps (FF) and -8.5 ps (SS) in
+# capture (dl_in_data[224]); the tenth pass's global route already read
+# -3.9 ps on the first (runs/signoff_top_whole.rst, runs/top_route.rst)
+TOP_LAST_HOLD_MARGIN := 16
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
@@ -390,8 +404,12 @@ top-cts-run:
 	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
 	$(call top_placed,design,flow,slow,$(TOP_RESULTS)/4_2_repair_slow2.odb,$(TOP_RESULTS)/4_2_repair_design.odb,design,0)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_LOGS)/4_2_repair_detour2_in.log)
-	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_cts.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_DETOUR_MIN_SLACK_PS))
+	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_detour2.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_DETOUR_MIN_SLACK_PS))
 	grep -E 'FLW-119[12]' $(TOP_LOGS)/4_2_repair_detour2.log
+	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,$(TOP_LOGS)/4_2_repair_fast2_in.log)
+	$(call top_placed,fast2,flow,fast,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
+	$(call top_placed,capture_fast2,capture,fast,$(TOP_RESULTS)/4_2_repair_fast2.odb,$(TOP_RESULTS)/4_2_repair_capture_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
+	$(call top_placed,capture2,capture,slow,$(TOP_RESULTS)/4_2_repair_capture_fast2.odb,$(TOP_RESULTS)/4_cts.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)
 
 top-grt: top-cts
