@@ -55,7 +55,7 @@ early-panel: panel-place
 
 early-top:
 	$(MAKE) -f flow.mk panel-views PANEL_VIEW_STAGE=3_place
-	$(MAKE) -f flow.mk top-synth
+	$(MAKE) -f flow.mk top-synth PANEL_VIEW_STAGE=3_place
 	$(SIGNOFF) run signoff/bse_top.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff/bse_top.early
 
 # ----------------------------------------------------------------------------

@@ -214,7 +214,10 @@ define top_report
 	done
 endef
 
-top-synth:
+# Synthesis reads the partition's views (ADDITIONAL_LEFS and _LIBS), so
+# they come first: from an empty build folder the first make signoff of the
+# eleventh pass stopped here, the views' LEF having no rule of its own.
+top-synth: panel-views
 	$(call orfs,bse_top,synth,$(SYNTH_CORES),$(SYNTH_DONT_USE))
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
