@@ -14,10 +14,12 @@ source $::env(PROJECT_ROOT)/flow/read_corner.tcl
 read_db $::env(REPORT_DB)
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-
-# The SPEF is read after the constraints, because a load set later is timed
-# wrongly until the SPEF is read again
+# The parasitics come before the constraints, as sign-off reads them: the
+# port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read (at_mean_arrival). Read the other
+# way round, the register was chosen on timing without wires, and the
+# top's ports read up to 20.6 ps off at FF (runs/top_route.rst, eleventh
+# pass). The constraints set the outputs' load ahead of that choice.
 switch -glob $::env(REPORT_PARASITICS) {
     placement      { estimate_parasitics -placement }
     global_routing {
@@ -28,6 +30,7 @@ switch -glob $::env(REPORT_PARASITICS) {
     }
     default        { read_spef $::env(REPORT_PARASITICS) }
 }
+read_sdc $::env(REPORT_SDC)
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -78,9 +78,21 @@ read_db $::env(ECO_IN)
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set ::clock_tree_built 1
 set ::flow_one_corner 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# The constraints are read once the parasitics are in, as sign-off reads
+# them: the port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival, constraints/bse_top.sdc), chosen when the
+# constraints are read. Read before the parasitics, it was chosen on
+# timing without wires; on the eleventh pass's last FF session (global
+# route's estimate) the ports' hold then read 20.6 ps worse than with the
+# constraints read after it (u_core/u_fine/u_results/select: -13.8 ps
+# against +6.8 ps), and that session's hold buffers on the inputs cost
+# setup at SS (runs/top_route.rst).
+proc read_constraints {} {
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 proc slack_line {label} {
     utl::info FLW 1130 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d cells" \
@@ -93,6 +105,7 @@ if {$::env(ECO_STEP) eq "extract"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)
     read_spef $::env(ECO_SPEF)
+    read_constraints
     slack_line "[file tail $::env(ECO_IN)], $::env(ECO_CORNER)"
     exit
 }
@@ -347,6 +360,7 @@ if {$placed_step} {
     } else {
         estimate_parasitics -placement
     }
+    read_constraints
     slack_line "placed, $::env(ECO_CORNER)"
     set repair_all [expr {$::env(ECO_REPAIR) eq "all"}]
     set before [dict create]
@@ -468,6 +482,7 @@ if {$placed_step} {
     exit
 }
 read_spef $::env(ECO_SPEF)
+read_constraints
 
 # Nets named in the detailed router's violations
 set fh [open $::env(ECO_DRC)]
