@@ -231,6 +231,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 548
      - 32
      - 6,656
+   * - ``top_route`` 11
+     - be77441
+     - global route
+     - -105.0
+     - -1,755.2
+     - +11.3
+     - 638
+     - n/a
+     - 6,679
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -264,3 +273,7 @@ was; ``top_route`` 10, guard is the same run's database before its second detour
 that session run again at commit 54417fc and globally routed in the main build (not routed
 further); ``top_route`` 10 final gives sign-off's func SS setup and its sum over the 4 endpoints
 that miss, sign-off's func FF hold, the router's count after six rounds and sign-off's cell area.
+``top_route`` 11 is the eleventh pass, ``make signoff`` at commits 5d300d5 and 7488bc2 in a fresh
+clone (last hold sessions on a global route of the tree stage's result), at global route read as
+``top_route`` 10 was, with the stage report's constraints read before its parasitics (flow
+7488bc2).
