@@ -626,3 +626,82 @@ The failed and open items, with the tool's figures:
 and ``mutants`` pass. ``--record`` wrote the top's 15 figures to ``runs/signoff.csv`` (the ninth
 pass's before): setup -58.6 ps, hold -11.8 ps, 6,656 um2 of cell area, 708,745 um of wire and
 115.82 mW.
+
+
+Eleventh pass: make signoff from an empty build folder
+-------------------------------------------------------
+
+A new clone with an empty build folder. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=11`` at
+commit 5d300d5 (RTL be77441; from 15:31) built the partition to GDS and ran its whole run, which
+gave ``SIGNOFF PASS bse_panel: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+goals, faults, record``, and then stopped at the top's synthesis: the partition's views had no rule
+of their own (the tenth pass had built them with ``make -f flow.mk panel-views`` first). Having
+run every part, make failed at the end, and the own checks failed for want of the top's
+databases. Commit 7488bc2 makes ``top-synth`` depend on ``panel-views``. The same command in the
+same clone (from 16:21) found every partition stage's key unchanged, ran the partition's whole run
+again (SIGNOFF PASS, 26 checks), built the views, the top to GDS (detailed routing 17:38 to 19:11,
+1 h 32 min on 12 threads, peak 37.0 GB) and ran the top's whole run and the own checks. ``lock`` is not applicable outside the
+project's folder. The top's tool lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 25 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  design       14 of 14 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 72 s
+    PASS  bench        16 of 16 items passed, 121 s
+    PASS  parasitics   3 of 3 items passed, 211 s
+    OPEN  electrical   13 of 25 items passed, 246 s
+    OPEN  slack        70 of 72 items passed, 250 s
+    PASS  corners      17 of 17 items passed, 255 s
+    PASS  coverage     5 of 5 items passed, 258 s
+    PASS  crossings    8 of 8 items passed, 264 s
+    PASS  gatesim      24 of 24 items passed, 264 s
+    FAIL  macros       15 of 16 items passed, 283 s
+    PASS  power        4 of 4 items passed, 297 s
+    PASS  rtl          7 of 7 items passed, 390 s
+    PASS  ir           2 of 2 items passed, 451 s
+    OPEN  lvs          6 of 7 items passed, 537 s
+    PASS  exceptions   3 of 3 items passed, 620 s
+    FAIL  clocks       26 of 27 items passed, 620 s
+    PASS  constrained  33 of 33 items passed, 620 s
+    PASS  sdc          43 of 43 items passed, 622 s
+    OPEN  routing      4 of 9 items passed, 705 s
+    PASS  mutants      2 of 2 items passed, 1044 s
+    PASS  drc          3 of 3 items passed, 1472 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL bse_top (not signed off): 21 passed; failed: macros, clocks; open: routing, lvs, slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The pending file that the run read still held the tenth pass's rows. The two failed checks fail
+only on those rows: ``macros`` (``pending/*: nothing fails under the pending row bse_top:macros:
+remove the row``) and ``clocks`` (the same for ``bse_top:clocks``); their other items all pass,
+port skew included (``core_clk`` 35.4 ps at SS, 40.2 ps at TT and 43.9 ps at FF against
+45.2 ps). The rows are removed. The open items, each in ``signoff/pending``:
+
+- ``slack``: setup func and bist SS -85.2 ps, 34 endpoints missing by 0.960 ns in all (worst
+  ``u_core/u_ingest/ing_data[156]`` into ``u_panel2/ing_data[156]``: ``ingest_west_63`` at the
+  north edge, (64.0, 320.4) um, drives that pin of ``u_panel0`` beside it and the one of
+  ``u_panel2`` at (62.6, 157.1) um, 0.300 ns of wire at SS and 0.90 ns of slew at the partition's
+  pin). TT and FF setup met. Hold met in every mode and corner for the first time: func FF
+  +7.6 ps, capture FF +0.4 ps, shift FF +7.6 ps (tenth pass: -11.8 ps func FF, -8.8 ps capture
+  FF).
+- ``electrical``: slew, 11 pins over 0.32 ns at SS and 6 at TT and FF, in every mode (worst
+  ``u_core/u_bist/wire20334/A`` 0.582 ns, then ``u_dl_bus/stage0_data[380]/D`` 0.443 ns).
+- ``routing``: 31 router violations: 10 M5 end-of-line keep-outs at the south partitions' ingest
+  pins (five nets), and 21 on five nets in the partitions' abstracts on M4 to M6, the shorts lying
+  on the partitions' M6 supply straps: ``net20417`` and ``net20425`` in ``u_panel1`` and
+  ``u_core/u_bist/net16186`` in ``u_panel3`` at the tenth pass's spots, ``ingest_west_10_net`` and
+  ``net5784`` in ``u_panel0`` (see ``runs/top_route.rst``).
+- ``lvs``: 2 shorts, VDD to ``net20417`` and ``u_core/u_bist/net16186``, VSS to ``net20425`` and
+  ``net5784``: the router's shorts above.
+- ``goals``: ``bench_cycles`` 2,347 against the locked 1,400, the figure for 8 fine multiplies.
+
+Power 115.80 mW (SRAMs 88.88 mW), static IR 1.675% against 1.7%, cell area 6,678.6 um2, 44,701
+placed cells, 707,342 um of signal wire; the 15 figures are in ``runs/signoff.csv``.
