@@ -685,7 +685,11 @@ remove the row``) and ``clocks`` (the same for ``bse_top:clocks``); their other 
 port skew included (``core_clk`` 35.4 ps at SS, 40.2 ps at TT and 43.9 ps at FF against
 45.2 ps). The rows are removed. The open items, each in ``signoff/pending``:
 
-- ``slack``: setup func and bist SS -85.2 ps, 34 endpoints missing by 0.960 ns in all (worst
+- ``slack``: setup func and bist SS -85.2 ps, 34 endpoints missing by 0.960 ns in all. 33 start
+  at input ports: 23 at ``s_axis_tvalid`` (-79.0 ps on ``u_core/u_ingest/dropping``), 5 at
+  ``m_axis_tready``, 3 at downlink inputs, one each at ``s_axis_tdata[163]`` and
+  ``s_axis_tlast``, through hold cells that the repair sessions put in against a port
+  reference chosen before the parasitics (``runs/top_route.rst``). The worst is the one other (worst
   ``u_core/u_ingest/ing_data[156]`` into ``u_panel2/ing_data[156]``: ``ingest_west_63`` at the
   north edge, (64.0, 320.4) um, drives that pin of ``u_panel0`` beside it and the one of
   ``u_panel2`` at (62.6, 157.1) um, 0.300 ns of wire at SS and 0.90 ns of slew at the partition's

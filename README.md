@@ -25,55 +25,48 @@ The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` ga
 partition rebuilt from the committed files (RTL be77441, the rank list change included), with
 every figure within the record ([runs/signoff_panel_whole.rst](runs/signoff_panel_whole.rst)).
 
-The top, and so the design, is not signed off. Its latest figures come from the tenth pass,
-built in a fresh clone with an empty build folder (RTL be77441; [top_route](runs/top_route.rst), [signoff_top_whole](runs/signoff_top_whole.rst)):
-`make -f flow.mk panel-views` at commit 4df3f76 built the partition, a first `make signoff` at
-75d4734 the partition's new views and the top's synthesis and placement before it was stopped in
-the top's tree stage to take a fix, and `make signoff` at commit 7bace9c, whose stage keys held
-for those stages, the rest. The partition came out byte for byte as the main build had it, and
-its whole run gave SIGNOFF PASS again (26 checks; `lock` is not applicable in a clone outside the
-project's folder).
+The top, and so the design, is not signed off. Its latest figures come from the eleventh pass,
+built in a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=11` (RTL be77441; [top_route](runs/top_route.rst),
+[signoff_top_whole](runs/signoff_top_whole.rst)). The first call, at commit 5d300d5, built the
+partition and passed its whole run (SIGNOFF PASS, 26 checks; `lock` is not applicable in a clone
+outside the project's folder), then stopped at the top's synthesis because the partition's views
+had no rule of their own. Commit 7488bc2 makes the top's synthesis depend on them, and the same
+command in the same clone, its stage keys holding for the partition, built the views and the top
+to GDS and ran both whole runs and the own checks.
 
-The pass found why the sequencer's nets broke the slew limit: the router takes a net between the
-strip and the spine around the partition between them, about 300 um along a channel, and no
-buffer of the resizer's could stay on that path. Detour sessions now put buffers at the corners
-of a path through one gap. The tree stage's repair at the top meets setup only, and the hold
-sessions may use the HB delay cells.
+The top's run gave SIGNOFF FAIL with 21 checks passed, but its two failed checks, `macros` and
+`clocks`, fail only because the pending file still held the tenth pass's rows for them: every
+other item of both passes, port skew included (35.4 ps at SS against 45.2 ps). Those rows are
+removed, so every failed item is now listed in [signoff/pending](signoff/pending) and a run on
+this database would read SIGNOFF OPEN; that run has not been made. Hold is met in every mode and
+corner for the first time (least +0.4 ps, capture at FF), after three last hold sessions on a
+global route of the tree stage's result. Open, with their figures:
 
-The tenth pass's top run gave SIGNOFF FAIL: 21 checks passed (drc, ir, levels, gatesim, equiv,
-rtl, crossings, sdc, power, mutants and the rest). Slew fell to 12 pins at SS (ninth pass 125).
-Failed or open, each listed in [signoff/pending](signoff/pending) with its figure:
-
-- `macros`: the partition's LEF differed from sign-off's abstract of its layout in nine places,
-  the rectangles that a change of this pass had moved from obstructions into seven pins to cure
-  the end-of-line keep-outs at the ingest pins. It did not cure them, and it is taken back
-  (commit 09e20e2);
-- `clocks`: port skew 45.9 ps at SS against 45.2 ps, on 9 of 1,431 port registers (ninth pass
-  33.5 ps); TT and FF within;
-- `slack`: setup -58.6 ps at SS on 4 endpoints, through buffers that the second detour session
-  put on downlink inputs; hold -11.8 ps at FF on 11 endpoints (`s_axil_wdata[27]` into
-  `u_axil`); capture hold -8.8 ps at FF;
-- `electrical`: slew on 12 pins at SS, worst 0.425 ns;
-- `routing`: 32 router violations, the 12 end-of-line keep-outs at the south partitions' ingest
-  pins and 20 on four nets in the gaps of the partitions' abstracts, two of those spots the same
-  as the ninth pass's;
-- `lvs`: the router's three shorts;
+- `slack`: setup -85.2 ps at SS in func and bist on 34 endpoints (0.960 ns in all). 33 of them
+  are paths from input ports (23 from `s_axis_tvalid`, 5 from `m_axis_tready`, 3 downlink
+  inputs), through hold cells that the repair sessions put in against a port reference chosen
+  before the parasitics (below); the worst is one ingest crossing: a buffer at the north edge drives the
+  pins of the north and the south partition, and the wire to the south one (163 um) gives
+  0.300 ns and 0.90 ns of slew at the partition's pin. TT and FF met;
+- `electrical`: slew on 11 pins at SS, worst 0.582 ns;
+- `routing`: 31 router violations, 10 end-of-line keep-outs at the south partitions' ingest pins
+  and 21 on five nets that the router took into the partitions' abstracts, shorting to their M6
+  supply straps, three at the tenth pass's spots;
+- `lvs`: the router's two shorts;
 - `goals`: the locked latency limit is the figure for 8 fine multiplies (below).
 
-After that run, commit 54417fc keeps the second detour session off nets with under 150 ps of
-setup slack. On the run's own database before that session, a global route then read SS setup
--21.8 ps and FF hold -13.2 ps with 622 tracks of overflow, where the run had read -78.1 ps and
--12.4 ps with 548. That flow has not been routed. In its flow and build files HEAD differs from the
-run's commit only by that guard, the revert above and the `make signoff` recipe, which now runs the own checks even when a
-whole run fails (the tenth pass's make stopped at the top's run, and its own checks were run
-after it with `make own-checks` in the same clone).
+The pass found that the flow's sessions and stage reports chose the port budgets' reference
+register before the parasitics were read, so that at FF they asked about 20 ps more hold of the
+core clock's inputs than sign-off does; commit aa045aa reads the constraints after the
+parasitics, as sign-off does. That flow has not been routed; a tree stage and global route of it
+were running at the time of this record.
 
-The run wrote the top's figures to [runs/signoff.csv](runs/signoff.csv). Own checks on its final
-databases (`make own-checks` in the same clone) pass four-state reset, scan shift (40 of 40
-chains), BIST gate (23 SRAMs), SLVT share (0.643%), full-toggle shift IR (0.909%) and shift-phase
-spacing (4.764 ns at SS), and miss the top's hold-buffer share (8.349% against 8%; ninth pass
-9.159%), flat timing (func SS setup -95 ps on 34 endpoints, FF hold -12 ps in func and -11 ps in
-capture; shift and SS hold met) and the top's own-area utilization (22.3%).
+The tenth pass's whole run (flow 7bace9c) left open `slack` (setup -58.6 ps at SS, FF hold
+-11.8 ps, capture FF hold -8.8 ps), `clocks` (port skew 45.9 ps at SS), `electrical` (12 pins),
+`routing` (32), `lvs` (3 shorts) and `goals`, and failed `macros` on an abstract change that is
+taken back. Its own checks missed the top's hold-buffer share (8.349%), flat timing and the top's
+own-area utilization (22.3%).
 
 The ninth pass's whole run (flow c00a8ca) left open `slack` (setup -14.3 ps and output setup
 -37.9 ps, FF hold -9.5 ps, capture FF hold -10.4 ps), `electrical` (125 pins), `routing` (21),
