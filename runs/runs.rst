@@ -240,6 +240,24 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 638
      - n/a
      - 6,679
+   * - ``top_route`` 11 final
+     - be77441
+     - sign-off, no ECO
+     - -85.2
+     - -960.1
+     - +7.6
+     - 638
+     - 31
+     - 6,679
+   * - ``top_route`` 11, order
+     - be77441
+     - global route
+     - -109.5
+     - -1,379.6
+     - +12.0
+     - 519
+     - n/a
+     - 6,647
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -276,4 +294,7 @@ that miss, sign-off's func FF hold, the router's count after six rounds and sign
 ``top_route`` 11 is the eleventh pass, ``make signoff`` at commits 5d300d5 and 7488bc2 in a fresh
 clone (last hold sessions on a global route of the tree stage's result), at global route read as
 ``top_route`` 10 was, with the stage report's constraints read before its parasitics (flow
-7488bc2).
+7488bc2). ``top_route`` 11 final gives sign-off's func SS setup and its sum over the 34 endpoints that
+miss, sign-off's func FF hold, the router's count after six rounds and sign-off's cell area.
+``top_route`` 11, order is the tree stage and global route of flow aa045aa (constraints read after
+the parasitics in the sessions and the report) from the same placement, in a scratch clone.

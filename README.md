@@ -233,48 +233,63 @@ safe side.
   the `rtl` register pairing, placement, macros, grid, power, LVS (traced), DRC, crossings, SDC,
   corners and parasitics pass, with the design, size, bench, coverage, mutants, constrained and
   exceptions checks.
-- Own checks passing on the tenth pass's final top: four-state reset, scan shift (40 of 40
-  chains), BIST gate (23 SRAMs), SLVT share (0.643%), full-toggle shift IR (0.909%) and
-  shift-phase spacing (4.764 ns at SS).
-- The top's static IR, DRC, `structure` and `levels` pass in the sixth, eighth, ninth and tenth
+- Own checks passing on the eleventh pass's final top: four-state reset, scan shift (40 of 40
+  chains), BIST gate (23 SRAMs), SLVT share (0.640%), full-toggle shift IR (0.909%) and
+  shift-phase spacing (4.765 ns at SS).
+- Hold in every mode and corner and the clock checks (port skew 35.4 ps at SS) in the eleventh
+  pass's whole top run.
+- The top's static IR, DRC, `structure` and `levels` pass in the sixth and eighth to eleventh
   passes' runs.
 - Both levels built to GDS by the make targets in a fresh clone with an empty build folder, and
   both whole runs made by `make signoff` (tenth pass, commits 4df3f76, 75d4734 and 7bace9c in
   turn, see Status); the partition came out byte for byte as before and passed again.
+  Eleventh pass: the same from an empty build folder with `make signoff` alone, in two calls
+  (see Status).
 - Both levels rebuilt from the committed files on a new machine with an empty build folder; the
   partition gave its recorded figures and passed its whole run again.
 
 ### Open
 
-Figures below are the tenth pass's (`make signoff` of commit 7bace9c in a clean clone,
-[top_route](runs/top_route.rst) and [signoff_top_whole](runs/signoff_top_whole.rst)) unless
-another pass is named.
+Figures below are the eleventh pass's (`make signoff` in a clean clone at commits 5d300d5 and
+7488bc2, [top_route](runs/top_route.rst) and [signoff_top_whole](runs/signoff_top_whole.rst))
+unless another pass is named.
 
-- Setup and hold (sign-off): setup -58.6 ps at SS on 4 downlink inputs, through buffers of the
-  second detour session; commit 54417fc keeps that session off nets under 150 ps of slack (global
-  route of the same input: -21.8 ps; not routed). Hold -11.8 ps at FF on 11 endpoints
-  (`s_axil_wdata[27]` into `u_axil`), capture hold -8.5 ps at SS, -8.8 ps at FF. The repair
-  sessions met these on global-route estimates (FF hold to +16 ps), and the routed wires moved
-  them by 20 to 30 ps.
-- Clock port skew: 45.9 ps at SS against 45.2 ps on 9 port registers (ninth pass 33.5 ps).
-- Slew: 12 pins over 0.32 ns at SS (worst `place13706/A`, 0.425 ns), from 125 on the ninth pass.
-- Routing and LVS: 32 router violations after six rounds. The 12 M5 end-of-line keep-outs at three
-  ingest pins of the south partitions stay: the top's wire ends inside the pin and its keep-out
-  lies on the partition's metal below, as obstruction or, with this pass's change, as pin. Keeping
-  M5 free under those pins inside the partition is not tried. The other 20 lie on four nets that
-  the router took down from M7 into the gaps of the partitions' abstract on M4 to M6, two of them
-  at the same spots as on the ninth pass, where they short to the partitions' supply straps; LVS
-  reports those as its three shorts. Blocking M1 to M5 over the partitions overflowed at global
-  route (4,907 tracks on the eighth pass's tree database, against 542).
-- The partition LEF change of this pass failed sign-off's `macros` comparison; it is taken back.
-- Flat timing: func SS setup -95 ps on 34 endpoints (the downlink inputs above, then the
-  crossing into `u_panel2`), FF hold -12 ps in func and -11 ps in capture; shift and SS hold met.
-- Hold buffers on the top: 8.349% of cell area against 8% (5,455 buffers, 555.7 um2; ninth pass
-  9.159%), after the setup-only tree repair and the HB cells.
-- A full top pass takes about 3 h 20 min on this machine from the floorplan (tree stage with the
-  balance and the sessions about 52 minutes beside other runs, global route 5, detailed routing
-  1 h 43 min on 12 threads, fill and GDS 5; tenth pass), plus about 25 minutes for the top's
-  whole run and 25 for the own checks.
+- Setup (sign-off): -85.2 ps at SS in func and bist on 34 endpoints. 33 are paths from input
+  ports (23 from `s_axis_tvalid`) through hold cells put in for FF, where one input net feeds
+  both a short branch that needs hold delay and long branches short of setup; the one-corner FF
+  sessions see no SS setup, and the HB cells give about 110 ps each at SS there. The port
+  reference is now chosen after the parasitics (commit aa045aa; global route of that flow: SS
+  -109.5 ps on the same input, FF hold +12.0 ps; not routed). A guard that keeps the FF sessions
+  off nets short of setup at SS is the next change. The worst endpoint is an ingest crossing: one
+  buffer at the north edge drives the pins of a north and a south partition, 163 um apart
+  (0.300 ns of wire, 0.90 ns of slew at the south pin).
+- Hold is met in every mode and corner; TT and FF setup are met; port skew is within (35.4 ps at
+  SS against 45.2 ps).
+- Slew: 11 pins over 0.32 ns at SS (worst `u_core/u_bist/wire20334/A`, 0.582 ns).
+- Routing and LVS: 31 router violations after six rounds. 10 are M5 end-of-line keep-outs at
+  ingest pins of the south partitions: the top's wire ends inside the pin and its keep-out lies on
+  the partition's metal below; keeping M5 free under those pins inside the partition is not
+  tried. 21 lie on five nets that the router took down from M7 into the partitions' abstracts,
+  where M5 is blocked and M4 and M6 are free only in pockets, and left on the partitions' M6
+  supply straps, three of them at the tenth pass's spots; LVS reports those as two shorts.
+  Blocking M1 to M5 over the partitions overflowed at global route (4,907 tracks on the eighth
+  pass's tree database, against 542); filling the abstract's pockets would break `macros`, which
+  compares the LEF with sign-off's own abstract; blockages over the pockets at the top are
+  untried.
+- Flat timing: func SS setup -233 ps on 135 endpoints, the worst the same ingest crossing, whose
+  partition input sees the 0.90 ns slew; FF hold -1 ps in func (2 endpoints) and -11 ps in capture
+  (11); shift, SS hold and capture SS met.
+- Hold buffers on the top: 8.671% of cell area against 8% (5,684 buffers, 579.1 um2; tenth pass
+  8.349%). In the flow of commit aa045aa the hold sessions put in 5,254 cells against this pass's
+  5,655 (global route, not routed).
+- A routed ECO costs about as much as routing the top again: one FF hold session on the tenth
+  pass's routed database (388 cells, 1,202 nets) took 60 minutes for the router's round 0 over
+  the whole die, and round 1 was at 90% after another hour when it was stopped. The repair stays
+  before routing.
+- A full top pass takes about 2 h 45 min on this machine from the placement (tree stage with the
+  balance and the sessions about 55 minutes, global route 2, detailed routing 1 h 32 min on 12
+  threads, fill and GDS 4; eleventh pass), plus about 25 minutes for the top's whole run and 25
+  for the own checks.
 - The top's own-area utilization (R17): 22.3% on the tenth pass's final database against 52%, which no
   floorplan with a 1.2:1 outline and 54% partitions can reach.
 - The latency limit of the specification's locked file (1,400 cycles) is the figure for 8
@@ -288,12 +303,10 @@ another pass is named.
   done, and the other engines run the same 256 addresses from the same start, so the finish
   cycle and the fail flags are unchanged. A trial with that mutant and a stuck bit at address
   0x5A of a partition bank gave the same fail flags and finish cycle as the unmutated design.
-- `make signoff` as one uninterrupted command from an empty build folder has still not been run:
-  in the tenth pass's clone the partition's stages came from `make -f flow.mk panel-views` at
-  4df3f76 and the top's synthesis and placement from a first `make signoff` at 75d4734, stopped
-  to take a fix; `make signoff` at 7bace9c reused them by their stage keys, did the rest, and
-  stopped at the top's failed whole run, so the own checks were run after it with `make
-  own-checks`. The recipe now runs every part; the changed recipe has not been run end to end.
+- `make signoff` from an empty build folder has run to its end as two calls in one clone: the
+  first stopped at the top's synthesis on a missing rule, fixed at commit 7488bc2, and the second
+  continued from the stage keys. One call of the recipe as it now stands, from an empty folder,
+  has not been run.
 
 ## Tools
 
