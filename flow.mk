@@ -261,9 +261,10 @@ top-cts: top-place
 # (hold). The tree step's multi-corner repair leaves hold on the AXI4-Lite
 # clocks to these sessions (constraints/bse_top.sdc). The router then routes
 # the repaired design once.
-# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN[,SPEF[,SLACK]]): SPEF,
-# when given, times the session in place of the placement's estimate; SLACK
-# is a detour session's least setup slack for a net to be detoured
+# $(call top_placed,NAME,MODE,CORNER,IN,OUT,REPAIR,MARGIN[,SPEF[,SLACK[,SETTINGS]]]):
+# SPEF, when given, times the session in place of the placement's estimate;
+# SLACK is a detour session's least setup slack for a net to be detoured;
+# SETTINGS are more environment settings (the guard's files)
 define top_placed
 	mkdir -p $(TOP_LOGS)
 	cd $(FLOW_ROOT) && $(FLOW_ENV) FLOW_LIB=$(FLOW_ROOT)/flow \
@@ -272,7 +273,7 @@ define top_placed
 	  ECO_REPAIR=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(8) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	  ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" \
 	  ECO_DETOUR_LEG_UM=$(TOP_DETOUR_LEG_UM) ECO_DETOUR_CLUSTER_UM=$(TOP_DETOUR_CLUSTER_UM) ECO_DETOUR_BUFFER=$(TOP_DETOUR_BUFFER) \
-	  ECO_DETOUR_MIN_SLACK_PS=$(9) \
+	  ECO_DETOUR_MIN_SLACK_PS=$(9) $(10) \
 	  openroad -threads $(FLOW_CORES) -exit -no_init flow/bse_top/eco.tcl \
 	  > $(TOP_LOGS)/4_2_repair_$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/4_2_repair_$(1).log; exit 1; }
 	grep -E 'FLW-113[0-9]' $(TOP_LOGS)/4_2_repair_$(1).log
@@ -389,6 +390,16 @@ TOP_DETOUR_MIN_SLACK_PS := 150
 # capture (dl_in_data[224]); the tenth pass's global route already read
 # -3.9 ps on the first (runs/signoff_top_whole.rst, runs/top_route.rst)
 TOP_LAST_HOLD_MARGIN := 16
+# The FF hold sessions see no SS setup. A guard session at SS before each
+# of them lists the nets on the worst path of every endpoint with less than
+# this setup slack (ps), and the FF session leaves those nets alone
+# (flow/bse_top/eco.tcl, ECO_REPAIR = guard). 120 ps covers an HB4xp67 at
+# SS (about 110 ps on the input paths). On the input of the eleventh pass's
+# fast2 session with the constraints read after the parasitics (scratch,
+# global route's estimate), that session took SS setup TNS from -109.5 to
+# -513.5 ps; with the guard (1,856 nets) to -130.0 ps, for 187 cells and
+# +13.0 ps of FF hold against 186 and +16.0 ps (runs/top_route.rst)
+TOP_GUARD_PS := 120
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
@@ -401,7 +412,10 @@ top-cts-run:
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_capture_grt.spef,$(TOP_LOGS)/4_2_repair_slow_in.log)
 	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10,$(TOP_RESULTS)/4_2_repair_capture_grt.spef)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,$(TOP_LOGS)/4_2_repair_fast_in.log)
-	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,$(TOP_FAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_slow_grt.spef)
+	$(call top_placed,guard,flow,slow,$(TOP_RESULTS)/4_2_repair_slow.odb,,guard,0,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,,\
+	  ECO_GUARD_OUT=$(TOP_RESULTS)/4_2_guard.txt ECO_GUARD_PS=$(TOP_GUARD_PS))
+	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,$(TOP_FAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_slow_grt.spef,,\
+	  ECO_GUARD_IN=$(TOP_RESULTS)/4_2_guard.txt)
 	$(call top_placed,capture_fast,capture,fast,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,hold,12)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
 	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
@@ -410,7 +424,10 @@ top-cts-run:
 	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_detour2.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_DETOUR_MIN_SLACK_PS))
 	grep -E 'FLW-119[12]' $(TOP_LOGS)/4_2_repair_detour2.log
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,$(TOP_LOGS)/4_2_repair_fast2_in.log)
-	$(call top_placed,fast2,flow,fast,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
+	$(call top_placed,guard2,flow,slow,$(TOP_RESULTS)/4_2_repair_detour2.odb,,guard,0,$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,,\
+	  ECO_GUARD_OUT=$(TOP_RESULTS)/4_2_guard2.txt ECO_GUARD_PS=$(TOP_GUARD_PS))
+	$(call top_placed,fast2,flow,fast,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,,\
+	  ECO_GUARD_IN=$(TOP_RESULTS)/4_2_guard2.txt)
 	$(call top_placed,capture_fast2,capture,fast,$(TOP_RESULTS)/4_2_repair_fast2.odb,$(TOP_RESULTS)/4_2_repair_capture_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
 	$(call top_placed,capture2,capture,slow,$(TOP_RESULTS)/4_2_repair_capture_fast2.odb,$(TOP_RESULTS)/4_cts.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)

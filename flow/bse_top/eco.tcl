@@ -65,11 +65,14 @@ if {$::env(ECO_STEP) eq "repair"} {
 if {$::env(ECO_CORNER) ni {slow fast}} {
     error "eco.tcl: ECO_CORNER is $::env(ECO_CORNER), not slow or fast"
 }
-if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold design detour}} {
-    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all, hold, design or detour"
+if {$::env(ECO_STEP) ne "extract" && $::env(ECO_REPAIR) ni {all hold design detour guard}} {
+    error "eco.tcl: ECO_REPAIR is $::env(ECO_REPAIR), not all, hold, design, detour or guard"
 }
-if {$::env(ECO_STEP) ne "placed" && $::env(ECO_REPAIR) eq "detour"} {
-    error "eco.tcl: ECO_REPAIR = detour serves placed sessions only"
+if {$::env(ECO_STEP) ne "placed" && $::env(ECO_REPAIR) in {detour guard}} {
+    error "eco.tcl: ECO_REPAIR = $::env(ECO_REPAIR) serves placed sessions only"
+}
+if {$::env(ECO_REPAIR) eq "guard" && (![info exists ::env(ECO_GUARD_OUT)] || ![info exists ::env(ECO_GUARD_PS)])} {
+    error "eco.tcl: ECO_REPAIR = guard needs ECO_GUARD_OUT and ECO_GUARD_PS"
 }
 
 set ::env(FLOW_CORNER) $::env(ECO_CORNER)
@@ -362,6 +365,33 @@ if {$placed_step} {
     }
     read_constraints
     slack_line "placed, $::env(ECO_CORNER)"
+    # ECO_REPAIR = guard (an SS session) repairs nothing: it writes to
+    # ECO_GUARD_OUT the signal nets on the worst path of every endpoint with
+    # less than ECO_GUARD_PS of setup slack. A hold session given that file
+    # as ECO_GUARD_IN holds those nets, so that its cells go on the branches
+    # that need them. On the eleventh pass the FF sessions, which see no SS
+    # setup, put HB4xp67 cells on the input net of s_axis_tvalid, whose long
+    # branches were then 110 ps short at SS (runs/top_route.rst).
+    if {$::env(ECO_REPAIR) eq "guard"} {
+        set guarded [dict create]
+        set ends 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+                              -endpoint_path_count 1 -slack_max $::env(ECO_GUARD_PS)] {
+            incr ends
+            foreach pin [[$path_end path] pins] {
+                set net [sta::sta_to_db_net [$pin net]]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                dict set guarded [$net getName] 1
+            }
+        }
+        set fh [open $::env(ECO_GUARD_OUT) w]
+        foreach name [lsort [dict keys $guarded]] {
+            puts $fh $name
+        }
+        close $fh
+        utl::info FLW 1156 "$ends endpoints under $::env(ECO_GUARD_PS) ps of setup, [dict size $guarded] nets guarded"
+        exit
+    }
     set repair_all [expr {$::env(ECO_REPAIR) eq "all"}]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -380,6 +410,23 @@ if {$placed_step} {
         }
     }
     utl::info FLW 1155 "[llength $held] clock nets held"
+    if {[info exists ::env(ECO_GUARD_IN)] && $::env(ECO_GUARD_IN) ne ""} {
+        set fh [open $::env(ECO_GUARD_IN)]
+        set names [split [string trim [read $fh]] "\n"]
+        close $fh
+        set guarded 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 1157 "$::env(ECO_GUARD_IN) names net $name, which is not in the database"
+            }
+            if {[$net isDoNotTouch]} continue
+            $net setDoNotTouch 1
+            lappend held $net
+            incr guarded
+        }
+        utl::info FLW 1158 "$guarded nets short of setup at SS held ([file tail $::env(ECO_GUARD_IN)])"
+    }
     if {$repair_all} {
         # The sixth pass's routed database had 192 pins over the slew limit
         # at SS after a placed repair without margin (runs/top_route.rst)
