@@ -239,3 +239,28 @@ clocking.
        against the pin's own metal (12 on six nets), and was taken back; the top's wire ends
        inside the pin. Keeping M5 free under the pins inside the partition is not tried.
      - run ``top_route`` tenth pass; ``signoff`` routing
+   * - F7
+     - The flow's repair sessions and stage reports read the constraints before the parasitics,
+       so ``at_mean_arrival`` chose the port budgets' reference register on timing without
+       wires: at FF the core clock's input ports read about 20 ps worse in hold than sign-off
+       reads them, and the sessions put hold cells on them.
+     - serious
+     - Constraints read after the parasitics in ``flow/bse_top/eco.tcl`` and
+       ``flow/report_stage.tcl`` (commit aa045aa); ``flow/post_cts.tcl`` is left, being shared
+       with the signed-off partition.
+     - scratch sessions on the eleventh pass's fast2 input (``runs/top_route.rst``); not routed
+   * - F8
+     - One-corner FF hold sessions see no SS setup: on an input net shared by a short branch
+       that needs hold delay and long branches short of setup, they put HB4xp67 cells (about
+       110 ps each at SS), and 33 input-port paths missed setup at SS (eleventh pass, up to
+       -79.0 ps).
+     - serious
+     - Guard sessions at SS list the nets of paths under 120 ps of setup, and the FF sessions
+       leave them alone (commit 05977f9).
+     - scratch session on fast2's input (``runs/top_route.rst``); not routed
+   * - F9
+     - From an empty build folder ``make signoff`` stopped at the top's synthesis: the
+       partition's views had no rule of their own.
+     - minor
+     - ``top-synth`` depends on ``panel-views`` (commit 7488bc2).
+     - ``make signoff`` in a fresh clone, eleventh pass (``runs/signoff_top_whole.rst``)
