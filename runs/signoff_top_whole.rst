@@ -709,3 +709,46 @@ port skew included (``core_clk`` 35.4 ps at SS, 40.2 ps at TT and 43.9 ps at FF 
 
 Power 115.80 mW (SRAMs 88.88 mW), static IR 1.675% against 1.7%, cell area 6,678.6 um2, 44,701
 placed cells, 707,342 um of signal wire; the 15 figures are in ``runs/signoff.csv``.
+
+The same database with the pending file as it now stands (this commit's ``signoff/pending``
+copied into the clone, ``signoff run signoff/bse_top.toml -j 8 --out
+build/signoff/bse_top_open``, 20:04 to about 20:35, no ``--record``)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  bench        16 of 16 items passed, 224 s
+    PASS  crossings    8 of 8 items passed, 239 s
+    PASS  coverage     5 of 5 items passed, 241 s
+    PASS  parasitics   3 of 3 items passed, 269 s
+    OPEN  electrical   13 of 25 items passed, 273 s
+    OPEN  slack        70 of 72 items passed, 276 s
+    PASS  corners      17 of 17 items passed, 278 s
+    PASS  power        4 of 4 items passed, 298 s
+    PASS  macros       15 of 15 items passed, 300 s
+    PASS  gatesim      24 of 24 items passed, 400 s
+    OPEN  lvs          6 of 7 items passed, 505 s
+    PASS  ir           2 of 2 items passed, 507 s
+    PASS  rtl          7 of 7 items passed, 652 s
+    OPEN  routing      4 of 9 items passed, 887 s
+    PASS  exceptions   3 of 3 items passed, 1013 s
+    PASS  clocks       26 of 26 items passed, 1014 s
+    PASS  constrained  33 of 33 items passed, 1014 s
+    PASS  sdc          43 of 43 items passed, 1016 s
+    PASS  mutants      2 of 2 items passed, 1506 s
+    PASS  drc          3 of 3 items passed, 1857 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bse_top (not signed off): 24 passed; open: routing, lvs, slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every failed item is on the pending list, so the verdict is SIGNOFF OPEN, the top's first;
+``record`` compared the run's figures with ``runs/signoff.csv`` and passed.

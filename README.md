@@ -38,8 +38,9 @@ to GDS and ran both whole runs and the own checks.
 The top's run gave SIGNOFF FAIL with 21 checks passed, but its two failed checks, `macros` and
 `clocks`, fail only because the pending file still held the tenth pass's rows for them: every
 other item of both passes, port skew included (35.4 ps at SS against 45.2 ps). Those rows are
-removed, so every failed item is now listed in [signoff/pending](signoff/pending) and a run on
-this database would read SIGNOFF OPEN; that run has not been made. Hold is met in every mode and
+removed, and a second whole run on the same database with the pending file as it now stands
+gave SIGNOFF OPEN (24 passed; open: routing, lvs, slack, electrical, goals), the top's first: every
+failed item is listed in [signoff/pending](signoff/pending). Hold is met in every mode and
 corner for the first time (least +0.4 ps, capture at FF), after three last hold sessions on a
 global route of the tree stage's result. Open, with their figures:
 
