@@ -203,6 +203,20 @@ Each figure names its run and commit.
 | Top own-area utilization, tenth pass | 52% | 22.3% | `check-top_own_utilization`, 7bace9c |
 | Scan shift, BIST gate, shift-phase spacing, tenth pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.764 ns | own checks on the final top, 7bace9c |
 | Flat timing, tenth pass | 0 | func SS setup -95 ps (34 endpoints), FF hold -12 ps; capture FF hold -11 ps; shift and SS hold met | `check-flat_timing`, 7bace9c |
+| Partition, whole run from an empty build folder, eleventh pass | SIGNOFF PASS | PASS, 26 checks (`lock` not applicable outside the project's folder), twice | `make signoff`, 5d300d5 and 7488bc2 |
+| Top, func, CUGR global route, eleventh pass | setup 0 at SS, hold 0 | -105.0 ps SS setup (TNS -1,755.2 ps; report's port reference chosen before the parasitics), +11.3 ps FF hold, 638 tracks over | `top_route` eleventh pass, 7488bc2 |
+| Top detailed routing, eleventh pass | 0 violations | 31 after six rounds (10 at the south partitions' ingest pins, 21 on five nets on the partitions' M6 straps) | `top_route` eleventh pass, 7488bc2 |
+| Top, every mode, SS setup and hold (extracted, no ECO), eleventh pass | 0 | setup -85.2 ps SS func (34 endpoints, 33 from input ports); hold met in every mode and corner (least +0.4 ps, capture FF) | whole top run, 7488bc2 |
+| Top port skew, eleventh pass | 45.2 ps | 35.4 ps SS, 40.2 ps TT, 43.9 ps FF | whole top run, 7488bc2 |
+| Top slew, eleventh pass | 0.32 ns | 11 pins over at SS (worst 0.582 ns) | whole top run, 7488bc2 |
+| Top static IR, DRC, LVS (traced), eleventh pass | 1.7%, clean | IR 1.675%; DRC passed; LVS 2 shorts (router's, on the partitions' straps) | whole top run, 7488bc2 |
+| Top power, sustained workload, eleventh pass | none | 115.80 mW | whole top run, 7488bc2 |
+| Top whole run, pending rows as they stand, eleventh pass | SIGNOFF PASS | SIGNOFF OPEN, 24 passed | whole top run, 7488bc2 database, pending of ea5ece3 |
+| Top SLVT share, hold buffers, full-toggle shift IR, eleventh pass | 25%, 8%, 1.7% | 0.640%, 8.671% (miss), 0.909% | own checks on the final top, 7488bc2 |
+| Top own-area utilization, eleventh pass | 52% | 22.3% | `check-top_own_utilization`, 7488bc2 |
+| Scan shift, BIST gate, shift-phase spacing, eleventh pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.765 ns | own checks on the final top, 7488bc2 |
+| Flat timing, eleventh pass | 0 | func SS setup -233 ps (135 endpoints, worst the ingest crossing into `u_panel2`), FF hold -1 ps; capture FF hold -11 ps; shift, SS hold and capture SS met | `check-flat_timing`, 7488bc2 |
+| Top, func, CUGR global route, constraints after parasitics | setup 0 at SS, hold 0 | -109.5 ps SS setup (TNS -1,379.6 ps), +12.0 ps FF hold, 519 tracks over (not routed) | `top_route` eleventh pass, aa045aa |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
