@@ -398,8 +398,13 @@ TOP_LAST_HOLD_MARGIN := 16
 # fast2 session with the constraints read after the parasitics (scratch,
 # global route's estimate), that session took SS setup TNS from -109.5 to
 # -513.5 ps; with the guard (1,856 nets) to -130.0 ps, for 187 cells and
-# +13.0 ps of FF hold against 186 and +16.0 ps (runs/top_route.rst)
-TOP_GUARD_PS := 120
+# +13.0 ps of FF hold against 186 and +16.0 ps (runs/top_route.rst). In
+# the whole tree stage it did not pay: global route read SS setup
+# -123.7 ps (TNS -1,226.7 ps, m_axis_tready into u_results) against
+# -109.5 ps (TNS -1,379.6 ps) without it, FF hold +12.0 ps either way
+# (runs/top_route.rst), so it is left out (empty). Set it here (120) to run
+# it, so that the stage key follows.
+TOP_GUARD_PS :=
 top-cts-run:
 	$(call orfs,bse_top,do-cts,$(FLOW_CORES),$(FLOW_DONT_USE))
 	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_cts_tree.odb
@@ -412,10 +417,10 @@ top-cts-run:
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_capture_grt.spef,$(TOP_LOGS)/4_2_repair_slow_in.log)
 	$(call top_placed,slow,flow,slow,$(TOP_RESULTS)/4_2_repair_capture.odb,$(TOP_RESULTS)/4_2_repair_slow.odb,all,10,$(TOP_RESULTS)/4_2_repair_capture_grt.spef)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,$(TOP_LOGS)/4_2_repair_fast_in.log)
-	$(call top_placed,guard,flow,slow,$(TOP_RESULTS)/4_2_repair_slow.odb,,guard,0,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,,\
-	  ECO_GUARD_OUT=$(TOP_RESULTS)/4_2_guard.txt ECO_GUARD_PS=$(TOP_GUARD_PS))
+	$(if $(TOP_GUARD_PS),$(call top_placed,guard,flow,slow,$(TOP_RESULTS)/4_2_repair_slow.odb,,guard,0,$(TOP_RESULTS)/4_2_repair_slow_grt.spef,,\
+	  ECO_GUARD_OUT=$(TOP_RESULTS)/4_2_guard.txt ECO_GUARD_PS=$(TOP_GUARD_PS)))
 	$(call top_placed,fast,flow,fast,$(TOP_RESULTS)/4_2_repair_slow.odb,$(TOP_RESULTS)/4_2_repair_fast.odb,hold,$(TOP_FAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_slow_grt.spef,,\
-	  ECO_GUARD_IN=$(TOP_RESULTS)/4_2_guard.txt)
+	  $(if $(TOP_GUARD_PS),ECO_GUARD_IN=$(TOP_RESULTS)/4_2_guard.txt))
 	$(call top_placed,capture_fast,capture,fast,$(TOP_RESULTS)/4_2_repair_fast.odb,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,hold,12)
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_fast_grt.spef,$(TOP_LOGS)/4_2_repair_slow2_in.log)
 	$(call top_placed,slow2,flow,slow,$(TOP_RESULTS)/4_2_repair_capture_fast.odb,$(TOP_RESULTS)/4_2_repair_slow2.odb,all,10,$(TOP_RESULTS)/4_2_repair_fast_grt.spef)
@@ -424,10 +429,10 @@ top-cts-run:
 	$(call top_placed,detour2,flow,slow,$(TOP_RESULTS)/4_2_repair_design.odb,$(TOP_RESULTS)/4_2_repair_detour2.odb,detour,0,$(TOP_RESULTS)/4_2_repair_design_grt.spef,$(TOP_DETOUR_MIN_SLACK_PS))
 	grep -E 'FLW-119[12]' $(TOP_LOGS)/4_2_repair_detour2.log
 	$(call top_grt_estimate,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,$(TOP_LOGS)/4_2_repair_fast2_in.log)
-	$(call top_placed,guard2,flow,slow,$(TOP_RESULTS)/4_2_repair_detour2.odb,,guard,0,$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,,\
-	  ECO_GUARD_OUT=$(TOP_RESULTS)/4_2_guard2.txt ECO_GUARD_PS=$(TOP_GUARD_PS))
+	$(if $(TOP_GUARD_PS),$(call top_placed,guard2,flow,slow,$(TOP_RESULTS)/4_2_repair_detour2.odb,,guard,0,$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,,\
+	  ECO_GUARD_OUT=$(TOP_RESULTS)/4_2_guard2.txt ECO_GUARD_PS=$(TOP_GUARD_PS)))
 	$(call top_placed,fast2,flow,fast,$(TOP_RESULTS)/4_2_repair_detour2.odb,$(TOP_RESULTS)/4_2_repair_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef,,\
-	  ECO_GUARD_IN=$(TOP_RESULTS)/4_2_guard2.txt)
+	  $(if $(TOP_GUARD_PS),ECO_GUARD_IN=$(TOP_RESULTS)/4_2_guard2.txt))
 	$(call top_placed,capture_fast2,capture,fast,$(TOP_RESULTS)/4_2_repair_fast2.odb,$(TOP_RESULTS)/4_2_repair_capture_fast2.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
 	$(call top_placed,capture2,capture,slow,$(TOP_RESULTS)/4_2_repair_capture_fast2.odb,$(TOP_RESULTS)/4_cts.odb,hold,$(TOP_LAST_HOLD_MARGIN),$(TOP_RESULTS)/4_2_repair_detour2_grt.spef)
 	$(call top_report,4_cts,$(TOP_RESULTS)/4_cts.odb,placement)

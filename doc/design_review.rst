@@ -255,9 +255,11 @@ clocking.
        110 ps each at SS), and 33 input-port paths missed setup at SS (eleventh pass, up to
        -79.0 ps).
      - serious
-     - Guard sessions at SS list the nets of paths under 120 ps of setup, and the FF sessions
-       leave them alone (commit 05977f9).
-     - scratch session on fast2's input (``runs/top_route.rst``); not routed
+     - Open. Guard sessions at SS that list the nets of paths under 120 ps of setup for the FF
+       sessions to leave alone (commit 05977f9) moved the misses to other inputs at global
+       route, and are off.
+     - scratch session on fast2's input and a tree stage with the guard at global route
+       (``runs/top_route.rst``); not routed
    * - F9
      - From an empty build folder ``make signoff`` stopped at the top's synthesis: the
        partition's views had no rule of their own.

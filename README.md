@@ -274,10 +274,10 @@ unless another pass is named.
   both a short branch that needs hold delay and long branches short of setup; the one-corner FF
   sessions see no SS setup, and the HB cells give about 110 ps each at SS there. The port
   reference is now chosen after the parasitics (commit aa045aa; global route of that flow: SS
-  -109.5 ps on the same input, FF hold +12.0 ps; not routed). Guard sessions at SS now keep the
-  FF sessions off nets of paths with under 120 ps of setup (commit 05977f9; on fast2's input,
-  scratch: SS TNS -130.0 ps against -513.5 ps without, for +13.0 ps of FF hold against +16.0);
-  not routed. The worst endpoint is an ingest crossing: one
+  -109.5 ps on the same input, FF hold +12.0 ps; not routed). Guard sessions at SS that keep the
+  FF sessions off nets of paths with under 120 ps of setup (commit 05977f9) helped one session
+  in scratch but not the whole tree stage (global route SS -123.7 ps, now on `m_axis_tready`),
+  so they are off; the inputs' window between FF hold and SS setup is where to look next. The worst endpoint is an ingest crossing: one
   buffer at the north edge drives the pins of a north and a south partition, 163 um apart
   (0.300 ns of wire, 0.90 ns of slew at the south pin).
 - Hold is met in every mode and corner; TT and FF setup are met; port skew is within (35.4 ps at
