@@ -258,6 +258,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 519
      - n/a
      - 6,647
+   * - ``top_route`` 11, guard
+     - be77441
+     - global route
+     - -123.7
+     - -1,226.7
+     - +12.0
+     - 585
+     - n/a
+     - 6,650
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -297,4 +306,5 @@ clone (last hold sessions on a global route of the tree stage's result), at glob
 7488bc2). ``top_route`` 11 final gives sign-off's func SS setup and its sum over the 34 endpoints that
 miss, sign-off's func FF hold, the router's count after six rounds and sign-off's cell area.
 ``top_route`` 11, order is the tree stage and global route of flow aa045aa (constraints read after
-the parasitics in the sessions and the report) from the same placement, in a scratch clone.
+the parasitics in the sessions and the report) from the same placement, in a scratch clone. ``top_route`` 11, guard is flow 05977f9 (the same with guard sessions at 120 ps) read the same
+way.

@@ -60,8 +60,9 @@ global route of the tree stage's result. Open, with their figures:
 The pass found that the flow's sessions and stage reports chose the port budgets' reference
 register before the parasitics were read, so that at FF they asked about 20 ps more hold of the
 core clock's inputs than sign-off does; commit aa045aa reads the constraints after the
-parasitics, as sign-off does. That flow has not been routed; a tree stage and global route of it
-were running at the time of this record.
+parasitics, as sign-off does. That flow has not been routed; its tree stage and global route
+(scratch, from this pass's placement) read FF hold +12.0 ps and SS setup -109.5 ps, still on
+`s_axis_tvalid`.
 
 The tenth pass's whole run (flow 7bace9c) left open `slack` (setup -58.6 ps at SS, FF hold
 -11.8 ps, capture FF hold -8.8 ps), `clocks` (port skew 45.9 ps at SS), `electrical` (12 pins),
@@ -217,6 +218,7 @@ Each figure names its run and commit.
 | Scan shift, BIST gate, shift-phase spacing, eleventh pass | pass, 0.8 ns | 40 of 40 chains, 23 of 23 SRAMs, 4.765 ns | own checks on the final top, 7488bc2 |
 | Flat timing, eleventh pass | 0 | func SS setup -233 ps (135 endpoints, worst the ingest crossing into `u_panel2`), FF hold -1 ps; capture FF hold -11 ps; shift, SS hold and capture SS met | `check-flat_timing`, 7488bc2 |
 | Top, func, CUGR global route, constraints after parasitics | setup 0 at SS, hold 0 | -109.5 ps SS setup (TNS -1,379.6 ps), +12.0 ps FF hold, 519 tracks over (not routed) | `top_route` eleventh pass, aa045aa |
+| Top, func, CUGR global route, with guard sessions | setup 0 at SS, hold 0 | -123.7 ps SS setup (TNS -1,226.7 ps), +12.0 ps FF hold, 585 tracks over (not routed; the guard is off since) | `top_route` eleventh pass, 05977f9 |
 
 Figures at placement and at the tree stage use placement parasitics. The SRAM models have a typical
 view only, which the constraints derate by 10%, and SRAM power comes from their Liberty
