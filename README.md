@@ -349,7 +349,8 @@ synthesized netlist. From a clean clone with an empty `HOME` it passed in 12 min
 on 15 cores (commit 4bf2870, beside no other run), in 20 minutes 19 seconds at commit 7bace9c
 beside the tenth pass's `make signoff`, which held 11 of the 15 cores, and in 14 minutes
 19 seconds at commit e9a30a7 beside a 4-thread flow run; in 18 minutes 29 seconds at commit 7488bc2
-and 13 minutes 8 seconds at commit 2cbf49a, each beside flow runs of the eleventh pass.
+13 minutes 8 seconds at commit 2cbf49a, each beside flow runs of the eleventh pass, and 12 minutes
+57 seconds at commit 596606c.
 
 ## Building
 
