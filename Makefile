@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci cases cases-check panel-count bench bench-panel early-panel early-top signoff-panel signoff-top signoff top-bumps
+.PHONY: all ci cases cases-check panel-count bench bench-panel bench-power-up bench-power-up-bad
+.PHONY: early-panel early-top signoff-panel signoff-top signoff top-bumps
 all: ci
 
 include flow.mk
@@ -47,6 +48,23 @@ bench:
 bench-panel:
 	$(SIGNOFF) run signoff/bse_panel.toml --only lock,design,bench,coverage,mutants --out build/signoff/bse_panel.bench
 
+# The power_up test of bse_tb from random power-up states, in each release
+# order (tb/power_up.sh, Verilator outside the sign-off bench, which starts
+# from zeros)
+POWER_UP_RTL := $(sort $(wildcard rtl/*.v))
+bench-power-up:
+	tb/power_up.sh build/power_up/design build/power_up/result.txt $(POWER_UP_RTL)
+
+# Spoiled: the lite_clk divider held through the joint reset, so the slave's
+# clock stops before its synchronizer has seen the reset. The test must fail.
+bench-power-up-bad:
+	mkdir -p build/power_up/bad
+	sed 's/if (lite_align) begin/if (joint_reset) begin/' rtl/bse_top.v > build/power_up/bad/bse_top.v
+	! cmp -s rtl/bse_top.v build/power_up/bad/bse_top.v
+	! tb/power_up.sh build/power_up/bad build/power_up/bad/result.txt \
+	  $(filter-out rtl/bse_top.v,$(POWER_UP_RTL)) build/power_up/bad/bse_top.v
+	grep -q '^failed order=together' build/power_up/bad/summary.txt
+
 # ----------------------------------------------------------------------------
 # Constraint checks before routing
 # ----------------------------------------------------------------------------
@@ -61,7 +79,8 @@ early-top:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: cases-check bench bench-panel check-four_state_reset check-four_state_reset-bad \
+ci: cases-check bench bench-panel bench-power-up bench-power-up-bad \
+    check-four_state_reset check-four_state_reset-bad \
     panel-place check-floorplan check-floorplan-bad early-panel early-top
 
 # ----------------------------------------------------------------------------

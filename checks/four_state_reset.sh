@@ -65,7 +65,11 @@ import json
 import sys
 
 design = json.load(open(sys.argv[1]))["modules"]["bse_top"]
-resets = {"core_reset_n": "core", "partition_reset_n": "core", "axil_reset_n": "lite"}
+# Groups of reset nets held together. The joint group (both resets, as at
+# power-up) comes first, so that a register which either reset alone fixes
+# belongs to that reset's group.
+resets = [({"core_reset_n", "axil_reset_core_n"}, "joint"),
+          ({"core_reset_n"}, "core"), ({"partition_reset_n"}, "core"), ({"axil_reset_n"}, "lite")]
 
 names = collections.defaultdict(list)
 nets = {}
@@ -83,7 +87,7 @@ for cell in design["cells"].values():
             for index, bit in enumerate(bits):
                 drivers[bit] = (cell, index)
 
-# Value of a bit while one reset is held, or None when it depends on more
+# Value of a bit while the held reset nets are low, or None when it depends on more
 def value(bit, held, depth=0):
     if bit in ("0", "1"):
         return int(bit)
@@ -138,7 +142,7 @@ def value(bit, held, depth=0):
         return a if a is not None and a == b else None
     return None
 
-# A register bit belongs to a reset when holding that reset alone fixes its
+# A register bit belongs to a group when holding that group alone fixes its
 # next value: the reset of an $sdff is active, or the D input of a $dff turns
 # known (constant bits belong to no reset).
 registers = collections.OrderedDict()
@@ -148,8 +152,7 @@ for cell_name, cell in sorted(design["cells"].items()):
         continue
     q = cell["connections"]["Q"]
     domains = [None] * len(q)
-    for reset, group in resets.items():
-        held = {reset}
+    for held, group in resets:
         if cell["type"] == "$sdff":
             active = int(cell["parameters"]["SRST_POLARITY"], 2) & 1
             if value(cell["connections"]["SRST"][0], held) == active:
@@ -193,7 +196,7 @@ for (domain, name), bits in registers.items():
 
 with open(sys.argv[2], "w") as out:
     out.write("localparam int REGISTER_COUNT = %d;\n" % len(checks))
-    out.write("task automatic check_registers(input bit core_on, input bit lite_on);\n")
+    out.write("task automatic check_registers(input bit core_on, input bit lite_on, input bit joint_on);\n")
     for number, (domain, path) in enumerate(checks):
         reference = "dut." + path
         out.write('  if (%s_on) check_register(%d, "%s", $isunknown(%s), $sformatf("%%h", %s));\n'
@@ -203,6 +206,7 @@ with open(sys.argv[2], "w") as out:
 count = collections.Counter(domain for domain, _ in checks)
 print("registers_core %d" % count["core"])
 print("registers_lite %d" % count["lite"])
+print("registers_joint %d" % count["joint"])
 print("register_bits_unnamed %d" % unnamed)
 for domain, path in checks:
     print(domain, path)

@@ -18,9 +18,10 @@ module four_state_reset;
   localparam int  CORE_START  = SYNC_DEPTH + 2;
   localparam int  LITE_START  = SYNC_DEPTH + 1;
 
-  // Once the slave has taken its reset, one core edge clears the lite_clk
-  // divider and the next loads the clock gate's latch.
-  localparam int  CLOCK_START = 2;
+  // lite_clk runs unknown through the joint reset. Its divider takes a known
+  // phase on the core edge after both synchronizers release, and the next
+  // edge loads the clock gate's latch.
+  localparam int  CLOCK_START = SYNC_DEPTH + 2;
 
   // port groups
   localparam int  CORE_PORTS  = 3;
@@ -132,7 +133,8 @@ module four_state_reset;
   int    cycle;
   int    core_edges;
   int    lite_edges;
-  int    divider_edges;
+  bit    released;
+  int    release_edges;
   int    port_samples;
   int    register_samples;
   int    aclk_unknown;
@@ -175,8 +177,9 @@ module four_state_reset;
   // they may be unknown until then. dl_out_valid and scan_out take no reset
   // (the bus stages pass words through either reset, scan_out is 0 outside
   // test mode) and are checked in every case. s_axil_aclk comes from the
-  // lite_clk divider, which only both resets together clear, so it is checked
-  // only in the case that asserts both.
+  // lite_clk divider, which takes a known phase only at the release of both
+  // resets asserted together, so it is checked only in the case that asserts
+  // both, from that release on.
   task automatic check_ports(input bit core_on, input bit lite_on, input bit free_on, input bit clock_on);
     if (core_on) begin
       check_port(0, "s_axis_tready", s_axis_tready);
@@ -211,8 +214,8 @@ module four_state_reset;
   end
 
   always @(posedge core_clk) begin
-    if (armed && core_reset && lite_reset && (lite_edges >= LITE_START)) begin
-      divider_edges += 1;
+    if (armed && released) begin
+      release_edges += 1;
     end
   end
 
@@ -229,8 +232,9 @@ module four_state_reset;
     #(CORE_PERIOD / 4);
     if (armed) begin
       cycle += 1;
-      check_ports(core_edges >= CORE_START, lite_edges >= LITE_START, cycle >= CORE_START, divider_edges >= CLOCK_START);
-      check_registers(core_edges >= CORE_START, lite_edges >= LITE_START);
+      check_ports(core_edges >= CORE_START, lite_edges >= LITE_START, cycle >= CORE_START, release_edges >= CLOCK_START);
+      check_registers(core_edges >= CORE_START, lite_edges >= LITE_START,
+                      !(core_reset && lite_reset) || core_edges >= CORE_START);
       if (!(core_reset && lite_reset) && $isunknown(s_axil_aclk)) begin
         aclk_unknown += 1;
       end
@@ -290,6 +294,7 @@ module four_state_reset;
     @(negedge core_clk);
     core_rst_n     = 1'b1;
     s_axil_aresetn = 1'b1;
+    released       = core_reset && lite_reset;
 
     repeat (SYNC_DEPTH + WINDOW) @(posedge core_clk);
     @(negedge core_clk);

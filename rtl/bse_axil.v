@@ -4,7 +4,6 @@
 module bse_axil (
   input  wire         clk,
   input  wire         rst_n,
-  output reg          reset_applied,
 
   // AXI4-Lite
   input  wire [15:0]  s_axil_awaddr,
@@ -54,15 +53,6 @@ module bse_axil (
   reg [15:0] read_addr;
   reg        read_core;
   reg        last_was_write;
-
-  // ---------------------------------------------------------------------------
-  // Reset marker
-  // ---------------------------------------------------------------------------
-  // Set on the edge that resets this slave. The lite_clk divider stops only
-  // after that edge, so the slave is never left unreset with its clock held.
-  always @(posedge clk) begin
-    reset_applied <= ~rst_n;
-  end
 
   // ---------------------------------------------------------------------------
   // Address decode

@@ -4,6 +4,7 @@
 module bse_coarse (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         joint_rst_n,
 
   input  wire         coarse_clear,
   input  wire         ingest_slot,
@@ -212,15 +213,18 @@ module bse_coarse (
   // ---------------------------------------------------------------------------
   // Sector table write
   // ---------------------------------------------------------------------------
+  // The pointer to the finished table keeps its value through a core reset
+  // alone, as the tables keep their contents. Both resets together, as at
+  // power-up, point it at table 0.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      table_we       <= 1'b0;
-      finished_table <= 1'b0;
-    end else begin
+    if (!rst_n)
+      table_we <= 1'b0;
+    else
       table_we <= head_valid;
-      if (table_we & (table_addr == 8'hFF))
-        finished_table <= table_select;
-    end
+    if (!joint_rst_n)
+      finished_table <= 1'b0;
+    else if (rst_n & table_we & (table_addr == 8'hFF))
+      finished_table <= table_select;
     table_select <= ~finished_table;
     table_addr   <= {head_subband, head_sector};
     table_data   <= float_result;

@@ -6,6 +6,8 @@ module bse_core #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  // low while both resets are asserted together, as at power-up
+  input  wire         joint_rst_n,
   input  wire         test_mode,
 
   input  wire [255:0] s_axis_tdata,
@@ -185,6 +187,7 @@ module bse_core #(
   bse_coarse u_coarse (
     .clk           (clk),
     .rst_n         (rst_n),
+    .joint_rst_n   (joint_rst_n),
     .coarse_clear  (coarse_clear),
     .ingest_slot   (ing_slot),
     .exponents     (exponents),

@@ -144,7 +144,6 @@ module bse_top (
   wire core_reset_n;
   wire axil_reset_core_n;
   wire axil_reset_n;
-  wire axil_reset_applied;
   reg  partition_reset_n;
 
   bse_sync u_core_reset_sync (
@@ -174,13 +173,21 @@ module bse_top (
   // ===========================================================================
   // lite_clk divider
   // ===========================================================================
-  // The divider is held only while both resets are asserted, and then only
-  // after the slave has taken its reset. lite_clk stops during the hold.
+  // lite_clk runs through every reset, so the slave's synchronizer always
+  // sees s_axil_aresetn. The divider has no reset of its own. After both
+  // resets have been asserted together, as at power-up, it is set to a known
+  // phase in the cycle in which the first of them is released. That keeps
+  // lite_phase low for one more cycle at most, so one lite_clk cycle lasts
+  // three core_clk cycles, which the slave and the crossing allow, since each
+  // lite_clk edge still falls on a core_clk edge.
   reg  lite_phase;
-  wire lite_hold = ~core_reset_n & ~axil_reset_core_n & axil_reset_applied;
+  reg  joint_reset_q;
+  wire joint_reset = ~core_reset_n & ~axil_reset_core_n;
+  wire lite_align  = joint_reset_q & ~joint_reset;
 
   always @(posedge top_clk) begin
-    if (lite_hold) begin
+    joint_reset_q <= joint_reset;
+    if (lite_align) begin
       lite_phase <= 1'b0;
     end else begin
       lite_phase <= ~lite_phase;
@@ -222,7 +229,6 @@ module bse_top (
   bse_axil u_axil (
     .clk            (lite_clk),
     .rst_n          (axil_reset_n),
-    .reset_applied  (axil_reset_applied),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -316,6 +322,7 @@ module bse_top (
   bse_core u_core (
     .clk            (top_clk),
     .rst_n          (core_reset_n),
+    .joint_rst_n    (~joint_reset),
     .test_mode      (test_mode),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),

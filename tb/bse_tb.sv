@@ -309,7 +309,8 @@ module bse_tb;
 
   // Lite clock and test mode
   realtime      lite_rise_time  = -1.0;
-  longint       both_low_cycle  = -100;
+  longint       both_release_cycle  = -100;
+  bit           both_low        = 1'b1;
   longint       test_cycle      = -100;
   bit           poll_running    = 1'b0;
   int           poll_reads      = 0;
@@ -478,15 +479,17 @@ module bse_tb;
     end
   end
 
-  // Lite clock at core_clk / 2 except while both resets are asserted. A gap
-  // is measured in time because the forwarded edge shares its time step with
-  // a core_clk edge.
+  // Lite clock at core_clk / 2 through every reset. The release of both
+  // resets asserted together may lengthen one cycle, so the eight cycles after
+  // it are left out. A gap is measured in time because the forwarded edge
+  // shares its time step with a core_clk edge.
   always @(posedge core_clk) begin
-    if (!core_rst_n && !s_axil_aresetn)
-      both_low_cycle <= cycle;
+    both_low <= !core_rst_n && !s_axil_aresetn;
+    if (both_low && (core_rst_n || s_axil_aresetn))
+      both_release_cycle <= cycle;
     if (test_mode)
       test_cycle <= cycle;
-    if (run_started && lite_rise_time >= 0.0 && cycle - both_low_cycle > 8 && cycle - test_cycle > 8
+    if (run_started && lite_rise_time >= 0.0 && cycle - both_release_cycle > 8 && cycle - test_cycle > 8
         && $realtime - lite_rise_time > 2.5 * period_ns + 0.01) begin
       fail($sformatf("s_axil_aclk stopped (core_rst_n %b, s_axil_aresetn %b)", core_rst_n,
                      s_axil_aresetn));
@@ -495,7 +498,7 @@ module bse_tb;
   end
 
   always @(posedge s_axil_aclk) begin
-    if (run_started && lite_rise_time >= 0.0 && cycle - both_low_cycle > 8 && cycle - test_cycle > 8) begin
+    if (run_started && lite_rise_time >= 0.0 && cycle - both_release_cycle > 8 && cycle - test_cycle > 8) begin
       if ($realtime - lite_rise_time < 2.0 * period_ns - 0.01
           || $realtime - lite_rise_time > 2.0 * period_ns + 0.01)
         fail($sformatf("s_axil_aclk period %0.4f ns, expected %0.4f ns", $realtime - lite_rise_time,
@@ -1199,6 +1202,25 @@ module bse_tb;
     core_step();
   endtask
 
+  // With the engine idle and every result sent, a core reset of eight cycles.
+  // The tables keep their contents, and SECTOR still reads the one of the
+  // latest finished coarse stage.
+  task automatic sector_after_reset();
+    int entry;
+    core_rst_n <= 1'b0;
+    repeat (8) core_step();
+    core_rst_n <= 1'b1;
+    core_resets++;
+    repeat (4) core_step();
+    lite_step();
+    lite_align();
+    for (int k = 0; k < 16; k++) begin
+      entry = $urandom_range(255, 0);
+      expect_read(REG_SECTOR + 16'(4 * entry), table_entry(expected_count - 1, entry), '1,
+                  RESP_OKAY);
+    end
+  endtask
+
   // The word staged during the first core reset stays staged for the rest of the run.
   task automatic check_staged();
     logic [255:0] update;
@@ -1320,7 +1342,7 @@ module bse_tb;
     s_axil_aresetn <= 1'b0;
     repeat (16) core_step();
     count_lite_edges(24, edges);
-    if (edges != 0)
+    if (edges < 10)
       fail($sformatf("%0d s_axil_aclk edges in 24 cycles with both resets asserted", edges));
     s_axil_aresetn <= 1'b1;
     repeat (8) core_step();
@@ -1352,7 +1374,7 @@ module bse_tb;
     core_rst_n <= 1'b0;
     repeat (16) core_step();
     count_lite_edges(24, edges);
-    if (edges != 0)
+    if (edges < 10)
       fail($sformatf("%0d s_axil_aclk edges in 24 cycles with both resets asserted", edges));
     core_rst_n <= 1'b1;
     core_resets++;
@@ -1823,6 +1845,48 @@ module bse_tb;
   endtask
 
   // =========================================================================
+  // Power-up release
+  // =========================================================================
+  // After the power-up reset the pins are released in the order that
+  // +order= names: together, core (core_rst_n first) or lite (s_axil_aresetn
+  // first), the second eight cycles after the first. No request is made, so
+  // no response may show from the first release on. Run from random power-up
+  // states (make bench-power-up), this finds a slave left without its reset.
+  task automatic power_up_release();
+    string order;
+    int    responses;
+    if (!$value$plusargs("order=%s", order))
+      order = "together";
+    if (order != "together" && order != "core" && order != "lite") begin
+      fail($sformatf("no such release order: %s", order));
+      finish_run();
+    end
+    responses = 0;
+    fork
+      begin
+        if (order == "lite")
+          repeat (8) core_step();
+        core_rst_n <= 1'b1;
+      end
+      begin
+        if (order == "core")
+          repeat (8) core_step();
+        s_axil_aresetn <= 1'b1;
+      end
+      begin
+        repeat (48) begin
+          core_step();
+          if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+            responses++;
+        end
+      end
+    join
+    if (responses > 0)
+      fail($sformatf("release %s: s_axil_bvalid or s_axil_rvalid high in %0d of 48 cycles with no request",
+                     order, responses));
+  endtask
+
+  // =========================================================================
   // Main
   // =========================================================================
   task automatic load_case();
@@ -1866,15 +1930,19 @@ module bse_tb;
     end
     if (test_name == "bist")
       watchdog_cycles = 300000;
-    if (test_name != "scan")
+    if (test_name != "scan" && test_name != "power_up")
       load_case();
     $display("test %s: %0d entries, %0d result sets, period %0.4f ns, FINE_MULTS %0d",
              test_name, play_count, expected_count, period_ns, FINE_MULTS);
 
     // both resets, then the lite clock must come up
     repeat (16) core_step();
-    core_rst_n     <= 1'b1;
-    s_axil_aresetn <= 1'b1;
+    if (test_name == "power_up") begin
+      power_up_release();
+    end else begin
+      core_rst_n     <= 1'b1;
+      s_axil_aresetn <= 1'b1;
+    end
     waited = 0;
     while (lite_edges < 8 && waited < 200) begin
       core_step();
@@ -1890,6 +1958,13 @@ module bse_tb;
 
     if (test_name == "scan") begin
       scan_clocking();
+      finish_run();
+    end
+    if (test_name == "power_up") begin
+      expect_read(REG_ID, ID_VALUE, '1, RESP_OKAY);
+      expect_read(REG_STATUS, 32'h0, '1, RESP_OKAY);
+      expect_write(REG_WGT_ADDR, 32'h0000_0155, RESP_OKAY);
+      expect_read(REG_WGT_ADDR, 32'h0000_0155, '1, RESP_OKAY);
       finish_run();
     end
 
@@ -1922,6 +1997,8 @@ module bse_tb;
     check_final();
     if (test_name == "lite_reset")
       both_resets();
+    if (test_name == "core_reset")
+      sector_after_reset();
 
     if (test_name == "registers") begin
       for (int entry = 0; entry < 256; entry++)
