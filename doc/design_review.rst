@@ -87,9 +87,11 @@ Whether each test or run has been made, and its result, is stated in the README 
    * - R10
      - A core reset alone stops or speeds up ``lite_clk``, so an AXI4-Lite access never completes.
      - serious
-     - The divider is reset only while both resets are asserted. Core targets answer SLVERR in
-       reset or when reset in flight.
-     - tb:core_reset and tb:lite_reset, four-state reset simulation
+     - The divider has no reset and runs through every reset; it takes a known phase when the
+       first of two resets asserted together is released. Core targets answer SLVERR when an
+       access reaches the core domain in reset or is unanswered when the reset starts.
+     - tb:core_reset and tb:lite_reset, tb:power_up (``make bench-power-up``), four-state reset
+       simulation
    * - R11
      - BIST started during traffic corrupts data silently.
      - minor
@@ -266,3 +268,23 @@ clocking.
      - minor
      - ``top-synth`` depends on ``panel-views`` (commit 7488bc2).
      - ``make signoff`` in a fresh clone, eleventh pass (``runs/signoff_top_whole.rst``)
+   * - F10
+     - The AXI4-Lite slave's reset marker had no reset, and the ``lite_clk`` divider stopped on
+       it while both resets were asserted. From a power-up state with the marker set, the clock
+       stopped before the slave's synchronizer had sampled its reset, and after a joint release
+       the slave presented ``bvalid`` or ``rvalid`` with no request (4 in 100 random power-up
+       states, each release order).
+     - serious
+     - The marker is removed: ``lite_clk`` runs through every reset, and the divider takes a
+       known phase when the first of two joint resets is released.
+     - tb:power_up from 100 random power-up states for each release order (``make
+       bench-power-up``); tb:lite_reset counts ``lite_clk`` edges with both resets asserted
+   * - F11
+     - A core reset cleared the pointer to the finished sector table, while the tables keep
+       their contents: after a core reset SECTOR read the other table, and the next coarse stage
+       overwrote the latest results.
+     - serious
+     - The pointer keeps its value through a core reset alone; both resets together, as at
+       power-up, clear it (four-state reset simulation checks it in the joint case).
+     - tb:core_reset reads 16 SECTOR entries after a core reset of eight cycles with the engine
+       idle

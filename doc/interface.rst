@@ -106,7 +106,11 @@ Complete snapshots take slots 0 and 1 in turn. A discarded one frees its slot fo
   waiting and the one of a snapshot whose coarse stage has not finished) hold more than 1,300
   cycles of work in total (8192 / ``FINE_MULTS`` cycles a pass);
 - on a beat whose RE would be written into the slot of a fine pass that is waiting, or that is
-  running and has not yet moved past that RE.
+  running and has not yet moved past that RE;
+- for three cycles after a write of 1 to ``BIST_CTRL`` reaches the core, also when the start is
+  refused;
+- after a discarded snapshot, until the coarse stage of the complete snapshot before it has
+  finished.
 
 The design is built with ``FINE_MULTS`` = 4, so a pass takes 2,048 cycles and back-to-back
 snapshots are throttled to one a pass by the first rule. A snapshot's latency from its last beat to
@@ -158,23 +162,35 @@ Reset alone        Effect
 ``core_rst_n``     Resets the whole ``core_clk`` domain and the partitions: ingest count,
                    slots, passes, results buffer, counters and BIST. The history and tables keep
                    their contents. ``s_axis_tready`` and ``m_axis_tvalid`` are low.
-                   ``lite_clk`` keeps running. An AXI4-Lite access to a core target that arrives
-                   during the reset, or that is in flight when it starts, is answered SLVERR and
-                   has no effect. Staged weight lanes and address are kept.
+                   ``lite_clk`` keeps running. An AXI4-Lite access to a core target reaches the
+                   core domain two ``lite_clk`` cycles after its handshake, or later while an
+                   access of the other channel is served. One that reaches it during the reset,
+                   or is unanswered there when the reset starts, is answered SLVERR and has no
+                   effect, except that a commit can already have written its word. An access
+                   that arrives in the last two ``lite_clk`` cycles of the reset is carried out
+                   after it and answered OKAY. Staged weight lanes and address are kept.
 ``s_axil_aresetn`` Resets the AXI4-Lite slave and the staging registers. ``awready``, ``wready``
                    and ``arready`` are low, ``bvalid`` and ``rvalid`` fall. The core domain and
                    its traffic go on. A core write that was committed before the reset completes.
 =================  =====================================================================
 
-The ``lite_clk`` divider is reset only while both resets are asserted. At power-up both pins must be
-asserted together for at least 16 ``core_clk`` cycles, because the divider and the request path
-between the domains start unknown. After that, either reset can be asserted alone at any time.
+``lite_clk`` runs through every reset. At power-up both pins must be asserted together for at least
+16 ``core_clk`` cycles, because the divider and the request path between the domains start unknown.
+They can then be released in either order. The divider takes a known phase when the first of them
+is released, which can lengthen one ``lite_clk`` cycle to three ``core_clk`` cycles. Both pins
+asserted together also reset the choice of sector table, so ``SECTOR`` reads are undefined after
+them until a coarse stage finishes. After that, either reset can be asserted alone at any time.
+Each later reset holds its pin low for at least two cycles of its own clock. After a core reset,
+``s_axis_tready`` rises on the first edge after the release.
 
 2.7 Memory BIST
 ---------------
 A write of 1 to ``BIST_CTRL`` starts a March C- test of all 23 SRAMs at ``core_clk`` when the engine
 is idle: no snapshot in ingest, no coarse stage, pass or results outstanding, and no BIST running.
 Otherwise the start is refused and ``STATUS.bist_refused`` is set until the next accepted start.
+Idleness is judged at the end of the three cycles in which the start holds ``s_axis_tready`` low, so
+a beat taken before then refuses the start and a later one waits for the end of BIST. A
+``WGT_COMMIT`` during BIST is written when BIST ends and is answered then.
 The March elements are: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 with words of all zeros and all ones. ``s_axis_tready`` is low during BIST. Afterwards the SRAM
 contents are undefined, so weights must be reloaded, and sector and history reads are undefined until
@@ -228,7 +244,10 @@ scan_in                in     40     chains 8k to 8k+7 in ``u_panel<k>``, 32 to 
 scan_out               out    40     chain outputs, 0 outside test mode
 =====================  =====  =====  ====================================================
 
-The AXI4-Lite slave takes one write and one read at a time. Address bits [1:0] are ignored.
+The AXI4-Lite slave takes one write and one read at a time. Core-target accesses are carried out
+one at a time, a waiting read and write in turn, so a read waits behind a commit that BIST holds.
+Apart from a commit during BIST and the accesses behind it, every access is answered within 64
+``s_axil_aclk`` cycles of its handshake. Address bits [1:0] are ignored.
 
 4 Register map
 ==============
@@ -252,22 +271,25 @@ Address        Name    Acc   Domain       Content
 0x2000-0x27FC  HISTORY RO    core         entry ``t``, word ``j`` at ``0x2000 + 32t + 4j``
 =============  ======  ====  ===========  ==============================================
 
-Any other address is answered DECERR. A write to a read-only register is answered DECERR.
+Any other address, and a read of ``BIST_CTRL`` or ``WGT_COMMIT``, is answered DECERR. A write to a
+read-only register is answered DECERR, also while the core is in reset. Bits that the tables do not
+list read 0, and ``WGT_ADDR`` and ``WGT_LANE0-3`` read 0 after the AXI4-Lite reset.
 
 The bits of ``STATUS`` are given below.
 
 ======  ==============  ====================================================
 Bits    Name            Meaning
 ======  ==============  ====================================================
-0       busy            a snapshot in ingest, or a coarse stage, pass or
-                        results outstanding
+0       busy            a snapshot in ingest (beats being dropped included), or
+                        a coarse stage, pass or results outstanding
 1       bist_busy       BIST running
 2       bist_done       BIST finished since the last start
 3       bist_fail       any bit of ``BIST_FAIL`` set
 4       bist_refused    the last start was refused
 5       wgt_pending     a committed weight word is not yet written
 [15:8]  completed       complete snapshots, modulo 256
-[23:16] discarded       discarded snapshots, modulo 256
+[23:16] discarded       discarded snapshots, counted at the early ``tlast`` or at
+                        beat 1,023, modulo 256
 ======  ==============  ====================================================
 
 ``BIST_FAIL`` bits 5k to 5k+4 are banks 0 to 3 and the weight table of ``u_panel<k>``, bit 20 and
@@ -300,12 +322,15 @@ Port               Dir    Width  Description
 =================  =====  =====  ===============================================================
 clk                in     1      domain clock from the top's clock hub
 rst_n              in     1      synchronous reset, active low
-ing_valid          in     1      this partition's beat
-ing_clear          in     1      drops the coarse sums in progress and any held powers
+ing_valid          in     1      this partition's beat, at most one every four cycles
+ing_clear          in     1      drops the coarse sums in progress and any held powers; a beat
+                                 in the same cycle starts the new sums
 ing_slot           in     1      snapshot slot
 ing_re             in     8      RE of the beat (subband = ``ing_re[7:4]``)
 ing_data           in     256    16 antennas, layout of section 1.1
-crs_ready          out    1      a finished subband's 16 powers are held
+crs_ready          out    1      a finished subband's 16 powers are held, from nine cycles
+                                 after the ``ing_valid`` cycle of its last beat until the cycle
+                                 after ``fin_take`` or ``ing_clear``
 fin_take           in     1      take strobe for the held powers
 crs_valid          out    1      high for 16 cycles from the second cycle after ``fin_take``
 crs_power          out    28     sector 0 to 15, one a cycle
@@ -317,7 +342,8 @@ fin_part           in     1      antennas 0-3 or 4-7 of the half at ``FINE_MULTS
 par_valid          out    1      panel partial valid, seven cycles after a beam's last read
 par_re             out    21     real part of ``y``
 par_im             out    21     imaginary part of ``y``
-wgt_en             in     1      weight table write, only while ``fin_valid`` is low
+wgt_en             in     1      weight table write, only while ``fin_valid`` is low; reads
+                                 from the next cycle see the new word
 wgt_addr           in     8      weight address
 wgt_data           in     128    weight word
 bist_start         in     1      starts March C- on the five SRAMs

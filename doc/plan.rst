@@ -138,9 +138,9 @@ the README with its run.
 Complete snapshots take slots 0 and 1 in turn. Snapshot n+2 is written into the slot that the fine
 pass of snapshot n may still be reading, so its writes follow that pass through the slot in
 ascending RE order. A half-word is written in a cycle in which the pass reads the other bank of
-the slot, and ingest is stalled only when a beat would be written into an RE that the pass has not
-yet left. The exponents of a pass travel with its pick, so a later snapshot in the same slot
-cannot change the scaling of a running pass.
+the slot, and the interlock stalls ingest only when a beat would be written into an RE that the
+pass has not yet left. The exponents of a pass travel with its pick, so a later snapshot in the
+same slot cannot change the scaling of a running pass.
 
 At ``FINE_MULTS`` = 8 the worst case is every pick on subband 0. The pass of snapshot n then reads
 REs 0 to 15 from about cycle 50 to 1,074 after n's last beat. The first beat of n+2 arrives at
@@ -161,8 +161,11 @@ rule at both sizes also bounds the latency when the results stream is held.
 Both resets are asserted asynchronously at their pins, synchronized in their own domain over two
 registers and used as synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
 The partitions receive the core reset through one more register. What each reset alone does is
-given in ``interface.rst`` section 2.6. The ``lite_clk`` divider is reset only while both resets
-are asserted, so the AXI4-Lite clock keeps running through either reset alone. The two downlink
+given in ``interface.rst`` section 2.6. The ``lite_clk`` divider has no reset, so the AXI4-Lite
+clock runs through every reset and the slave's synchronizer always sees its pin. It takes a known
+phase when the first of two resets asserted together is released. The pointer to the finished
+sector table keeps its value through a core reset alone, as the tables keep their contents, and
+only both resets together clear it. The two downlink
 bus stages have no reset and pass every word through either reset.
 
 7 Memories
