@@ -313,6 +313,13 @@ module bse_tb;
   bit           both_low        = 1'b1;
   longint       test_cycle      = -100;
   bit           poll_running    = 1'b0;
+  bit           probe_active    = 1'b0;
+  // Core cycles from the first probe read's address handshake to the release
+  // of a held set (history_probe). With 14, a trace of the history port in a
+  // debug build of this bench showed the second read's request in the cycle
+  // before the write, and a copy of bse_history.v that reads the wrong word
+  // after such a wait failed the recovery run (13 and 15 missed the write).
+  int           probe_release   = 14;
   int           poll_reads      = 0;
   int           poll_near_write = 0;
 
@@ -677,14 +684,56 @@ module bse_tb;
         if (hold_left > 0) begin
           hold_left--;
         end else begin
-          m_axis_tready   = 1'b1;
-          hold_armed      = 1'b0;
-          hold_set        = -1;
-          disturbance_end = cycle;
+          if (test_name == "recovery" && held_set > 0) begin
+            history_probe();
+          end else begin
+            m_axis_tready   = 1'b1;
+            disturbance_end = cycle;
+          end
+          hold_armed = 1'b0;
+          hold_set   = -1;
         end
       end
     end
   end
+
+  // History read against a history write. Once the held set is released,
+  // its eight beats leave in eight cycles and the next set, complete behind
+  // it, is taken, so its history entry is written in a cycle that the
+  // release fixes. Two reads of a set already out follow each other; the
+  // release counts from the first one's address handshake, so that the
+  // second reaches the history port in the cycle before that write. The
+  // write goes first, the read waits one cycle, and both must return their
+  // words.
+  task automatic history_probe();
+    logic [31:0] data [0:1];
+    logic [1:0]  response [0:1];
+    int          set;
+    set          = held_set - 1;
+    probe_active = 1'b1;
+    while (read_busy)
+      core_step();
+    read_ar_done = 1'b0;
+    fork
+      begin
+        lite_read(REG_HISTORY + 16'(32 * (int'(set_sequence(set)) % 64)), data[0], response[0]);
+        lite_read(REG_HISTORY + 16'(32 * (int'(set_sequence(set)) % 64) + 4), data[1], response[1]);
+      end
+      begin
+        wait (read_ar_done);
+        repeat (probe_release)
+          core_step();
+        m_axis_tready   = 1'b1;
+        disturbance_end = cycle;
+      end
+    join
+    probe_active = 1'b0;
+    for (int word = 0; word < 2; word++)
+      if (response[word] !== RESP_OKAY || data[word] !== history_from_beat(expected_beat(set, word)))
+        fail($sformatf("history read of set %0d word %0d against the write of set %0d: %h (%b), expected %h",
+                       set, word, held_set + 1, data[word], response[word],
+                       history_from_beat(expected_beat(set, word))));
+  endtask
 
   task automatic wait_sets(input int count, input string what);
     int waited;
@@ -1559,6 +1608,8 @@ module bse_tb;
     int          word;
     bit          known;
     while (poll_running) begin
+      while (probe_active)
+        lite_step();
       repeat ($urandom_range(2, 0))
         lite_step();
       known = 1'($urandom_range(1, 0));
@@ -1924,6 +1975,7 @@ module bse_tb;
     end
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("probe_release=%d", probe_release));
     if (FINE_MULTS != 4 && FINE_MULTS != 8) begin
       fail($sformatf("FINE_MULTS define is %0d, expected 4 or 8", FINE_MULTS));
       finish_run();
