@@ -49,3 +49,18 @@ Every figure lies within the recorded ones (``record`` passed without recording)
 cells, 4,339.3 um2 of cell area, 228,788 um of wire, no router or DRC violation, 19.89 mW,
 0.659% static drop, setup slack +13.2 ps at SS and hold +5.4 ps at FF in ``func``. The notes are
 those listed above.
+
+Twelfth pass, a new machine
+---------------------------
+
+The machine was new and the build folder empty. ``make -f flow.mk panel-views`` rebuilt the
+partition and its three views from the committed files (04:15 to 04:45, RTL of be77441 for the
+partition), and ``signoff run signoff/bse_panel.toml -j 4`` at commit dc7fb3e (beside the top's
+placement) gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures equal the recorded ones: 33,978 placed cells, 4,339.3 um2, 228,788 um of wire, no
+router or DRC violation, 19.89 mW, 0.659% static drop, setup +13.2 ps at SS and hold +5.4 ps at
+FF in ``func``, port skew 30.0 ps.
