@@ -276,7 +276,10 @@ clocking.
        states, each release order).
      - serious
      - The marker is removed: ``lite_clk`` runs through every reset, and the divider takes a
-       known phase when the first of two joint resets is released.
+       known phase when the first of two joint resets is released. Of the other registers
+       without a reset on a clock or reset path, the partitions' reset register follows the
+       core reset each cycle, the clock gates' latches follow their enables, and the scan
+       phase counter is cleared while ``scan_en`` is low.
      - tb:power_up from 100 random power-up states for each release order (``make
        bench-power-up``); tb:lite_reset counts ``lite_clk`` edges with both resets asserted
    * - F11
@@ -285,6 +288,9 @@ clocking.
        overwrote the latest results.
      - serious
      - The pointer keeps its value through a core reset alone; both resets together, as at
-       power-up, clear it (four-state reset simulation checks it in the joint case).
+       power-up, clear it (four-state reset simulation checks it in the joint case). The other
+       registers that a core reset clears (the four-state check's list) were read by name:
+       the rest hold work in progress, counts that the specification restarts (sequence
+       number, ``HIST_COUNT``, ``STATUS`` counts) or BIST state.
      - tb:core_reset reads 16 SECTOR entries after a core reset of eight cycles with the engine
        idle
