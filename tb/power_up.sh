@@ -28,11 +28,11 @@ for tool in verilator timeout; do
   command -v "$tool" > /dev/null || fail "missing_tool_$tool"
 done
 [ ${#rtl[@]} -gt 0 ] || fail "no_rtl_files"
-for file in tb/bse_tb.sv tb/models/*.v "${rtl[@]}"; do
+for file in tb/bse_tb.sv tb/models/fakeram*.v tb/cells/asap7_cells.v "${rtl[@]}"; do
   [ -f "$file" ] || fail "missing_file_$file"
 done
 absolute=()
-for file in tb/bse_tb.sv tb/models/*.v "${rtl[@]}"; do
+for file in tb/bse_tb.sv tb/models/fakeram*.v tb/cells/asap7_cells.v "${rtl[@]}"; do
   absolute+=("$root/$file")
 done
 

@@ -1,7 +1,8 @@
 // ===========================================================================
 // asap7_cells.v : behavioural models of the two kit cells that the RTL
 // instantiates, for the project's own Verilator runs (make bench-power-up).
-// The sign-off bench uses the kit's own models.
+// The sign-off bench brings its own models of kit cells. These stand
+// outside tb/models, whose files the own checks read as SRAM models.
 // ===========================================================================
 module ICGx1_ASAP7_75t_R (
   output wire GCLK,
