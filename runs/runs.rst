@@ -267,6 +267,24 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 585
      - n/a
      - 6,650
+   * - ``top_route`` 12
+     - 59395c3
+     - global route
+     - -148.7
+     - -798.9
+     - +12.2
+     - 578
+     - n/a
+     - 6,606
+   * - ``top_route`` 12 final
+     - 59395c3
+     - sign-off, no ECO
+     - -22.9
+     - -69.4
+     - -3.2
+     - 578
+     - 23
+     - 6,606
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -308,3 +326,8 @@ miss, sign-off's func FF hold, the router's count after six rounds and sign-off'
 ``top_route`` 11, order is the tree stage and global route of flow aa045aa (constraints read after
 the parasitics in the sessions and the report) from the same placement, in a scratch clone. ``top_route`` 11, guard is flow 05977f9 (the same with guard sessions at 120 ps) read the same
 way.
+``top_route`` 12 is the twelfth pass, the top's reset repairs (RTL 59395c3) built at commit
+dc7fb3e from an empty build folder on a new machine (flow aa045aa, guard off), at global route
+read as ``top_route`` 11, order was; ``top_route`` 12 final gives sign-off's func SS setup and
+its sum over the 8 endpoints that miss, sign-off's func FF hold, the router's count after six
+rounds and sign-off's cell area.

@@ -15,16 +15,16 @@ bse_panel,timed_endpoints,24468
 bse_panel,wire_length_um,228788
 bse_top,bench_cycles,2347
 bse_top,bench_stall_cycles,4888
-bse_top,cell_area_um2,6678.62
+bse_top,cell_area_um2,6606.07
 bse_top,core_area_um2,130775
 bse_top,die_area_um2,132348
 bse_top,excepted_endpoints,26
 bse_top,exceptions,11
-bse_top,hold_slack_ns,0.000398
+bse_top,hold_slack_ns,-0.010167
 bse_top,max_delays_ns,0.9042
 bse_top,period_ns,0.9042
-bse_top,power_mw,115.804
-bse_top,setup_slack_ns,-0.085155
-bse_top,synth_cells,36939
+bse_top,power_mw,115.577
+bse_top,setup_slack_ns,-0.022868
+bse_top,synth_cells,36803
 bse_top,timed_endpoints,76184
-bse_top,wire_length_um,707342
+bse_top,wire_length_um,711420
