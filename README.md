@@ -194,9 +194,9 @@ lock,design,bench,coverage,mutants` on each level, the power-up test from random
 the test seen failing on a spoiled copy), the four-state reset check (and the check seen failing
 on a spoiled copy), the partition's flow through placement with its floorplan check (and that
 check seen failing), and `signoff run --early` on the placed partition and on the top's
-synthesized netlist. From a clean clone with an empty `HOME` it passed in 974 seconds at commit
-b713421 (beside the top's detailed router) and in 973 seconds at commit dc7fb3e (beside the
-top's placement).
+synthesized netlist. From a clean clone with an empty `HOME` it passed in 845 seconds at commit
+7e88fdf (beside no other run), in 974 seconds at commit b713421 (beside the top's detailed router)
+and in 973 seconds at commit dc7fb3e (beside the top's placement).
 
 ## Building
 
