@@ -7,10 +7,11 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci cases cases-check panel-count bench bench-panel bench-power-up bench-power-up-bad
-.PHONY: early-panel early-top signoff-panel signoff-top signoff top-bumps
+.PHONY: early-panel early-top signoff-panel signoff-top signoff-top-routed signoff top-bumps
 all: ci
 
 include flow.mk
+include eco/bse_top_eco.mk
 
 # ----------------------------------------------------------------------------
 # Test inputs from the reference model
@@ -93,7 +94,12 @@ signoff-panel:
 	$(MAKE) -f flow.mk panel-final
 	$(SIGNOFF) run signoff/bse_panel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_panel
 
-signoff-top: top-final
+# The top is handed over after its timing ECO (eco/bse_top_eco.mk); the
+# routed database before it has a configuration of its own
+signoff-top: top-eco-final
+	$(SIGNOFF) run signoff/bse_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_top_eco
+
+signoff-top-routed: top-final
 	$(SIGNOFF) run signoff/bse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_top
 
 # Bump feed points of the top, from its grid
@@ -116,6 +122,11 @@ signoff:
 # ----------------------------------------------------------------------------
 # Each fragment gives check-NAME and check-NAME-bad, which succeeds only when
 # the check fails on a spoiled input. Every check runs, and any miss fails.
+# The top's checks read its database after the timing ECO.
+FLAT_TOP         := build/signoff/bse_top_eco
+TOP_FINAL_DB     := $(ECO_RESULTS)/6_final.odb
+TOP_FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
+GATE_TOP_NETLIST := $(ECO_RESULTS)/6_final.v
 include $(sort $(wildcard checks/*.mk))
 OWN_CHECKS := $(patsubst checks/%.mk,%,$(sort $(wildcard checks/*.mk)))
 
