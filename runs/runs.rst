@@ -285,6 +285,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - 578
      - 23
      - 6,606
+   * - ``top_eco`` 2
+     - 59395c3
+     - sign-off, after ECO
+     - -14.3
+     - -47.0
+     - +5.9
+     - n/a
+     - 23
+     - 6,612
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -331,3 +340,7 @@ dc7fb3e from an empty build folder on a new machine (flow aa045aa, guard off), a
 read as ``top_route`` 11, order was; ``top_route`` 12 final gives sign-off's func SS setup and
 its sum over the 8 endpoints that miss, sign-off's func FF hold, the router's count after six
 rounds and sign-off's cell area.
+``top_eco`` 2 is the timing ECO on the twelfth pass's routed database (eco/, commit eeed40c):
+sign-off's func SS setup and its sum over the 6 endpoints that miss, sign-off's func FF hold
+(+2.0 ps in capture at FF, the least of all modes), sign-off's router count and cell area. Its
+first run routed six repeater nets not at all and is not in the table (runs/top_eco.rst).

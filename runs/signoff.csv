@@ -28,3 +28,18 @@ bse_top,setup_slack_ns,-0.022868
 bse_top,synth_cells,36803
 bse_top,timed_endpoints,76184
 bse_top,wire_length_um,711420
+bse_top_eco,bench_cycles,2347
+bse_top_eco,bench_stall_cycles,4888
+bse_top_eco,cell_area_um2,6612.26
+bse_top_eco,core_area_um2,130775
+bse_top_eco,die_area_um2,132348
+bse_top_eco,excepted_endpoints,26
+bse_top_eco,exceptions,11
+bse_top_eco,hold_slack_ns,0.002004
+bse_top_eco,max_delays_ns,0.9042
+bse_top_eco,period_ns,0.9042
+bse_top_eco,power_mw,115.574
+bse_top_eco,setup_slack_ns,-0.01429
+bse_top_eco,synth_cells,36803
+bse_top_eco,timed_endpoints,76184
+bse_top_eco,wire_length_um,711630

@@ -14,3 +14,20 @@ gds   = "build/eco/bse_top/flow/results/asap7/bse_top/base/6_final.gds"
 start  = "build/flow/bse_top/results/asap7/bse_top/base/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "outline"]
 reason = "a timing ECO on the routed top changes buffers and cell sizes only"
+
+# ----------------------------------------------------------------------------
+# Size of the change
+# ----------------------------------------------------------------------------
+# A delay cell a short pin, a repeater or a larger driver a slew pin: the
+# findings of the twelfth pass's database ask for about 80 cells and 10 sizes
+[[goal]]
+figure = "cells_added"
+max    = 100
+
+[[goal]]
+figure = "cells_resized"
+max    = 20
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
