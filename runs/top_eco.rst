@@ -160,6 +160,22 @@ Cells, cell area                       43,999, 6,606.1 um2      44,071, 6,612.3 
 Power, sustained workload              115.58 mW                115.57 mW
 =====================================  =======================  =======================
 
+With the pending file's rows for the ECO's name, the same database at commit 4067bc8
+(``signoff run signoff/bse_top_eco.toml -j 11 --out build/signoff/bse_top_eco_items``, 13:24 to
+13:52, beside a CI run)::
+
+    OPEN  electrical   13 of 25 items passed, 174 s
+    OPEN  slack        70 of 72 items passed, 186 s
+    OPEN  lvs          6 of 7 items passed, 724 s
+    OPEN  routing      4 of 9 items passed, 805 s
+    PASS  mutants      2 of 2 items passed, 1281 s
+    PASS  drc          3 of 3 items passed, 1636 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bse_top_eco (not signed off): 27 passed; open: routing, lvs, slack, electrical; not applicable: antenna, rebuilt, faults
+
+Every failed item is on its row, no row is left with nothing failing under it, and ``record``
+found the figures of the first run again.
+
 The setup misses left are input ports into the result stream, the downlink bus and the ingest
 counter, whose budgets count from the mean clock arrival. ``dl_in_data[406]`` was not touched by
 the ECO and went from a pass to -13.5 ps: the router's later rounds reroute wires beside their

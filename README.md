@@ -25,10 +25,10 @@ The partition `bse_panel` is signed off: `signoff run signoff/bse_panel.toml` ga
 
 The top, and so the design, is not signed off. The hand-off database is the top after a timing
 ECO (`eco/`, `make top-eco-final`) on the twelfth pass's routed top, which was built by `make -f
-flow.mk top-final` at commit dc7fb3e. The ECO ran at commit eeed40c and its whole run,
-`signoff run signoff/bse_top_eco.toml`, gave SIGNOFF OPEN (27 passed; open: routing, lvs, slack,
-electrical), with one row in [signoff/pending](signoff/pending) for each failed item
-([top_eco](runs/top_eco.rst)). Hold is met in every mode and corner. Open, with their figures:
+flow.mk top-final` at commit dc7fb3e. The ECO ran at commit eeed40c, and its whole run at
+commit 4067bc8, `signoff run signoff/bse_top_eco.toml`, gave SIGNOFF OPEN (27 passed; open:
+routing, lvs, slack, electrical), with one row in [signoff/pending](signoff/pending) for each
+failed item ([top_eco](runs/top_eco.rst)). Hold is met in every mode and corner. Open, with their figures:
 
 - `slack`: setup -14.3 ps at SS in func and bist on 6 input-port endpoints (47.0 ps in all):
   `m_axis_tready` into the result stream's registers, `dl_in_data[406]` into the downlink bus and
@@ -44,7 +44,7 @@ electrical), with one row in [signoff/pending](signoff/pending) for each failed 
 
 The RTL in `rtl/` is Verilog, one module per file, with the SRAMs, clock gates and synchronizers
 behind wrappers. The partition's RTL is that of commit be77441 and the top's that of commit
-59395c3; the layouts below are built from them. Reset behaviour of each clock domain, alone and
+59395c3, and the layouts are built from them. Reset behaviour of each clock domain, alone and
 together, is specified in doc/interface.rst and tested by the testbench (`power_up`,
 `core_reset`, `lite_reset`) and the four-state check.
 
@@ -180,8 +180,9 @@ lock,design,bench,coverage,mutants` on each level, the power-up test from random
 the test seen failing on a spoiled copy), the four-state reset check (and the check seen failing
 on a spoiled copy), the partition's flow through placement with its floorplan check (and that
 check seen failing), and `signoff run --early` on the placed partition and on the top's
-synthesized netlist. From a clean clone with an empty `HOME` it passed in 981 seconds at commit
-eeed40c, beside the ECO's detailed router.
+synthesized netlist. From a clean clone with an empty `HOME` it passed in 1,023 seconds at
+commit 4067bc8 (beside the ECO's whole sign-off run) and in 981 seconds at commit eeed40c (beside
+the ECO's detailed router).
 
 ## Building
 
