@@ -203,7 +203,9 @@ the ECO's detailed router).
                               # of the partition and of the top after its ECO, own checks
                               # (SIGNOFF_ARGS=--record writes runs/signoff.csv, SIGNOFF_CORES
                               # sets the runs' cores, 12 by default)
-    make signoff-top-routed   # whole run of the routed top before the ECO (signoff/bse_top.toml)
+    make signoff-top-routed   # whole run of the routed top before the ECO (signoff/bse_top.toml);
+                              # its misses are recorded in runs/signoff_top_whole.rst and have
+                              # no pending rows, so that run ends in SIGNOFF FAIL
 
 Every flow stage saves its database and runs again only when the content of its inputs has
 changed (`flow/stage.sh`). Detailed routing is pinned to 8 threads on the partition and 12 on the
