@@ -7,11 +7,12 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci cases cases-check panel-count bench bench-panel bench-power-up bench-power-up-bad
-.PHONY: early-panel early-top signoff-panel signoff-top signoff-top-routed signoff top-bumps
+.PHONY: early-panel early-top signoff-panel signoff-top signoff-top-eco1 signoff-top-routed signoff top-bumps
 all: ci
 
 include flow.mk
 include eco/bse_top_eco.mk
+include eco/bse_top_eco2.mk
 
 # ----------------------------------------------------------------------------
 # Test inputs from the reference model
@@ -94,9 +95,13 @@ signoff-panel:
 	$(MAKE) -f flow.mk panel-final
 	$(SIGNOFF) run signoff/bse_panel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_panel
 
-# The top is handed over after its timing ECO (eco/bse_top_eco.mk); the
-# routed database before it has a configuration of its own
-signoff-top: top-eco-final
+# The top is handed over after the second round of its timing ECO
+# (eco/bse_top_eco2.mk); the first round's database and the routed database
+# before the ECO have configurations of their own
+signoff-top: top-eco2-final
+	$(SIGNOFF) run signoff/bse_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_top_eco2
+
+signoff-top-eco1: top-eco-final
 	$(SIGNOFF) run signoff/bse_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bse_top_eco
 
 signoff-top-routed: top-final
@@ -122,11 +127,11 @@ signoff:
 # ----------------------------------------------------------------------------
 # Each fragment gives check-NAME and check-NAME-bad, which succeeds only when
 # the check fails on a spoiled input. Every check runs, and any miss fails.
-# The top's checks read its database after the timing ECO.
-FLAT_TOP         := build/signoff/bse_top_eco
-TOP_FINAL_DB     := $(ECO_RESULTS)/6_final.odb
-TOP_FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
-GATE_TOP_NETLIST := $(ECO_RESULTS)/6_final.v
+# The top's checks read its database after the second round of the ECO.
+FLAT_TOP         := build/signoff/bse_top_eco2
+TOP_FINAL_DB     := $(ECO2_RESULTS)/6_final.odb
+TOP_FINAL_SPEF   := $(ECO2_RESULTS)/6_final.spef
+GATE_TOP_NETLIST := $(ECO2_RESULTS)/6_final.v
 include $(sort $(wildcard checks/*.mk))
 OWN_CHECKS := $(patsubst checks/%.mk,%,$(sort $(wildcard checks/*.mk)))
 
