@@ -117,6 +117,17 @@ foreach inst_name [lsort [dict keys $sizes]] {
         error "bse_top_eco2: no master [dict get $sizes $inst_name]"
     }
     $inst swapMaster $master
+    # The incremental global router marks a net for routing when a pin
+    # joins it or a cell on it moves, not when a cell changes master: on
+    # the first run of this round, 8 of the 10 nets of cells that kept their
+    # place had no guides. Each pin is taken off its net and put back.
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
     utl::info FLW 1404 "$inst_name: $from to [$master getName]"
 }
 slack_line "resized, func SS (wires of the old sizes)"
