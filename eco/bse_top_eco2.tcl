@@ -84,7 +84,7 @@ if {[dict size $sizes] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Incremental global routing, started ahead of every edit
+# Fillers out
 # ----------------------------------------------------------------------------
 set fillers {}
 foreach inst [$block getInsts] {
@@ -100,7 +100,6 @@ remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 set db [ord::get_db]
 foreach inst_name [lsort [dict keys $sizes]] {
@@ -117,17 +116,6 @@ foreach inst_name [lsort [dict keys $sizes]] {
         error "bse_top_eco2: no master [dict get $sizes $inst_name]"
     }
     $inst swapMaster $master
-    # The incremental global router marks a net for routing when a pin
-    # joins it or a cell on it moves, not when a cell changes master: on
-    # the first run of this round, 8 of the 10 nets of cells that kept their
-    # place had no guides. Each pin is taken off its net and put back.
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
     utl::info FLW 1404 "$inst_name: $from to [$master getName]"
 }
 slack_line "resized, func SS (wires of the old sizes)"
@@ -184,7 +172,13 @@ foreach net [dict values $nets] {
 }
 utl::info FLW 1405 "[dict get $kinds resized] cells resized, [dict get $kinds moved] moved;\
     [dict size $nets] nets to route again: [lsort [dict keys $nets]]"
-global_route -end_incremental
+# The global router runs on the whole design and gives guides to the nets
+# without wires. The incremental global router (-start_incremental before
+# the edits, -end_incremental here) left 8 of these 10 nets without guides
+# on this database, also with each pin taken off its net and put back, and
+# with each cell moved and legalized; a whole global route gave all 10
+# guides in 6 s.
+global_route -allow_congestion
 global_connect
 
 # Nets that keep their wires lose their guides, so that the detailed
