@@ -43,3 +43,18 @@ bse_top_eco,setup_slack_ns,-0.01429
 bse_top_eco,synth_cells,36803
 bse_top_eco,timed_endpoints,76184
 bse_top_eco,wire_length_um,711630
+bse_top_eco2,bench_cycles,2347
+bse_top_eco2,bench_stall_cycles,4888
+bse_top_eco2,cell_area_um2,6613.07
+bse_top_eco2,core_area_um2,130775
+bse_top_eco2,die_area_um2,132348
+bse_top_eco2,excepted_endpoints,26
+bse_top_eco2,exceptions,11
+bse_top_eco2,hold_slack_ns,0.002154
+bse_top_eco2,max_delays_ns,0.9042
+bse_top_eco2,period_ns,0.9042
+bse_top_eco2,power_mw,115.574
+bse_top_eco2,setup_slack_ns,-0.014074
+bse_top_eco2,synth_cells,36803
+bse_top_eco2,timed_endpoints,76184
+bse_top_eco2,wire_length_um,711570

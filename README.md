@@ -194,18 +194,24 @@ the ECO's detailed router).
                               # routing, fill and GDS
     make top-eco-final        # timing ECO on a copy of the routed top (eco/), its final report
                               # and GDS in build/eco/bse_top/flow
+    make top-eco2-final       # its second round on a copy of the first round's result, final
+                              # report and GDS in build/eco/bse_top_eco2/flow (the hand-off)
     make top-bumps            # signoff/bse_top.bumps.toml from the top's grid
     make panel-count          # cell count of the partition at both sizes
     make bench-power-up       # bse_tb's power_up test from 100 random power-up states an order
     make own-checks           # the own checks in checks/, each on the final databases
     make own-checks-bad       # each own check on its spoiled input, which must fail
-    make signoff              # both levels from their sources, the ECO, whole sign-off runs
-                              # of the partition and of the top after its ECO, own checks
+    make signoff              # both levels from their sources, both ECO rounds, whole sign-off
+                              # runs of the partition and of the top after the second round,
+                              # own checks
                               # (SIGNOFF_ARGS=--record writes runs/signoff.csv, SIGNOFF_CORES
                               # sets the runs' cores, 12 by default)
+    make signoff-top-eco1     # whole run of the top after the first round only
+                              # (signoff/bse_top_eco.toml)
     make signoff-top-routed   # whole run of the routed top before the ECO (signoff/bse_top.toml);
-                              # its misses are recorded in runs/signoff_top_whole.rst and have
-                              # no pending rows, so that run ends in SIGNOFF FAIL
+                              # these two configurations have no pending rows, so their runs
+                              # end in SIGNOFF FAIL; their misses are recorded in
+                              # runs/top_eco.rst and runs/signoff_top_whole.rst
 
 Every flow stage saves its database and runs again only when the content of its inputs has
 changed (`flow/stage.sh`). Detailed routing is pinned to 8 threads on the partition and 12 on the
@@ -215,7 +221,7 @@ a script as it runs it, so a script must not be edited while a session uses it. 
 sessions of `flow/bse_top/eco.tcl` (`TOP_ECO=1`) are not used by this layout; they last ran on the
 tenth pass's routed database with the flow of commit 7bace9c (runs/top_route.rst).
 `flat_timing` and `shift_phase_spacing` read both levels from the whole sign-off runs' folders,
-`build/signoff/bse_panel` and `build/signoff/bse_top_eco`.
+`build/signoff/bse_panel` and `build/signoff/bse_top_eco2`.
 
 ## Own checks
 
@@ -225,7 +231,7 @@ input:
 | Check | Target | Reads |
 |---|---|---|
 | `four_state_reset` | no unknown control output or reset register after each reset, and after both together (Icarus) | RTL |
-| `scan_shift` | a pattern through all 40 chains | final netlists (the top after its ECO) |
+| `scan_shift` | a pattern through all 40 chains | final netlists (the top after the ECO's second round) |
 | `bist_gate` | BIST passing on all 23 SRAMs, and failing on a faulty SRAM model | final netlists |
 | `flat_timing` | every mode at SS and FF across the hierarchy | sign-off's final netlists and SPEF |
 | `shift_phase_spacing` | phase edges at least 0.8 ns apart at every flop, SS and FF | same |
