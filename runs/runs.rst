@@ -294,6 +294,15 @@ hold figure of a routed run is sign-off's, the others are the flow's.
      - n/a
      - 23
      - 6,612
+   * - ``top_eco2``
+     - 59395c3
+     - sign-off, after ECO2
+     - -14.1
+     - -45.7
+     - +5.9
+     - n/a
+     - 23
+     - 6,613
 
 RTL ``f1386cb +`` is the partition database synthesized at 16:42, before the partition RTL was
 first committed (55b5598, unchanged up to f1386cb). It holds the uncommitted ``bse_coarse_power.v``
@@ -344,3 +353,7 @@ rounds and sign-off's cell area.
 sign-off's func SS setup and its sum over the 6 endpoints that miss, sign-off's func FF hold
 (+2.0 ps in capture at FF, the least of all modes), sign-off's router count and cell area. Its
 first run routed six repeater nets not at all and is not in the table (runs/top_eco.rst).
+``top_eco2`` is the ECO's second round on the first round's result (eco/bse_top_eco2.mk, commit
+a002a28): seven buffers of the ``test_mode`` tree and the ``scan_out`` paths resized, read as
+``top_eco`` 2 was (runs/top_eco2.rst). Its two earlier runs stopped before routing and are not in
+the table.

@@ -90,9 +90,126 @@ Sizes (capture at SS; the shift session found no path under 30 ps, worst +801.81
 First runs
 ==========
 
-The first two runs (commits 5f92b2e and its successor) stopped before the detailed router, as
-the script's guide check requires: the incremental global router, started before the edits and
-ended after them, left 8 of the 10 changed nets without guides, with or without each pin taken
-off its net and put back. A scratch session on the same database found the same with each cell
-moved and legalized, and a whole global route gave all 10 nets guides in 6 s, which the script
-now runs.
+The runs at commits 5f92b2e and 785ac27 stopped before the detailed router, at the script's
+check that every net without wires has guides: the incremental global router, started before
+the edits and ended after them, left 8 of the 10 changed nets without guides, with or without
+each pin taken off its net and put back. A scratch session on the same database found the same
+with each cell moved and legalized, and a whole global route gave all 10 nets guides in 6 s,
+which the script now runs.
+
+Run
+===
+
+``make -o top-final top-eco2-final`` at commit a002a28, 15:58 to 17:38, 12 threads for the
+router and 4 for the sizing sessions::
+
+    [INFO FLW-1401] start, func SS: setup -14.3 ps, hold 14.1 ps, 184437 cells
+    [INFO FLW-1402] 2 sizes files, 7 buffers to resize
+    [INFO FLW-1401] resized, func SS (wires of the old sizes): setup -14.2 ps, hold 14.1 ps, 50891 cells
+    [INFO FLW-1405] 7 cells resized, 0 moved; 10 nets to route again: net13507 net13508 net13509
+                    net13940 net13951 net15665 net979 panel_scan_out[0] panel_scan_out[12] test_mode
+    [INFO FLW-1406] 45222 routed nets kept as they are
+
+(The cell count of the second FLW-1401 line leaves out the fillers, which had been taken out.)
+The detailed router took 1 h 24 min, peak 39.2 GB, as in the first round: it sweeps the whole
+die in each round. Its counts were 318 after round 0, then 72, 71, 70, 70 and 70: 48
+metal-spacing markers (13 on M1, 34 on M2, 1 on M4), 12 shorts (2 on M5, 10 on M6) and 10 M5
+end-of-line keep-outs, the first round's kinds and number. Every net had wires.
+
+The 20 sessions on the result (own extraction)::
+
+    view func SS      worst setup -13.83   worst hold 14.29   hold_short 0
+    view func FF      worst setup 152.70   worst hold 5.86    hold_short 0
+    view capture FF   worst setup 141.59   worst hold 2.15    hold_short 1
+    view capture SS   worst setup 165.01   worst hold 5.21    hold_short 0
+    flat func SS      worst setup -178.68  worst hold 24.25   hold_short 0
+    flat func FF      worst setup 126.47   worst hold 5.86    hold_short 0
+    flat capture SS   worst setup 117.02   worst hold 24.25   hold_short 0
+    flat capture FF   worst setup 113.56   worst hold -2.52   hold_short 4
+    flat shift FF     worst setup 853.31   worst hold 8.33    hold_short 0
+
+Sign-off
+========
+
+``make -o top-final -o top-eco2-final signoff-top SIGNOFF_CORES=11 SIGNOFF_ARGS=--record``
+(``signoff run signoff/bse_top_eco2.toml -j 11 --record --out build/signoff/bse_top_eco2``),
+17:37 to 18:03, with the rows of ``signoff/pending`` renamed from the first round's
+configuration to ``bse_top_eco2``::
+
+    PASS  frozen       5 of 5 items passed, 191 s
+    OPEN  electrical   13 of 25 items passed, 174 s
+    OPEN  slack        70 of 72 items passed, 182 s
+    OPEN  lvs          6 of 7 items passed, 689 s
+    OPEN  routing      4 of 9 items passed, 744 s
+    PASS  mutants      2 of 2 items passed, 1217 s
+    PASS  drc          3 of 3 items passed, 1570 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN bse_top_eco2 (not signed off): 26 passed; open: routing, lvs, slack, electrical; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` found no change to ports, logic, the clock tree, pins or the outline, with 0 cells
+added, 0 removed, 7 resized, 3 moved (resized cells that the legalizer shifted) and 9 nets
+rerouted. Every failed item is on its row.
+
+The same database again at commit 312ca7e, with the rows committed (``signoff run
+signoff/bse_top_eco2.toml -j 11 --out build/signoff/bse_top_eco2_items``, 18:04 to 18:28,
+beside the flat timing check)::
+
+    OPEN  electrical   13 of 25 items passed
+    OPEN  slack        70 of 72 items passed
+    OPEN  lvs          6 of 7 items passed
+    OPEN  routing      4 of 9 items passed
+    PASS  mutants      2 of 2 items passed, 1139 s
+    PASS  drc          3 of 3 items passed, 1426 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bse_top_eco2 (not signed off): 27 passed; open: routing, lvs, slack, electrical; not applicable: antenna, rebuilt, faults
+
+``record`` found the figures of the first run again, and no row is left without a failed item
+under it.
+
+=====================================  =======================  =======================
+Item (sign-off)                        First round              Second round
+=====================================  =======================  =======================
+Setup, SS, func and bist               -14.3 ps, 6 endpoints,   -14.1 ps, 6 endpoints,
+                                       47.0 ps in all           45.7 ps in all
+Setup, capture SS                      +163.5 ps                +164.8 ps
+Hold, least of all modes and corners   +2.0 ps (capture FF)     +2.2 ps (capture FF)
+Slew over 0.32 ns, SS / TT / FF        6 / 4 / 4 pins           6 / 4 / 4 pins
+Router violations                      23                       23
+LVS                                    2 shorts                 2 shorts
+Port skew, ``core_clk``, SS            37.7 ps                  37.7 ps
+Static IR, VDD                         1.675%                   1.675%
+Cells, cell area                       44,071, 6,612.3 um2      44,071, 6,613.1 um2
+Power, sustained workload              115.57 mW                115.57 mW
+=====================================  =======================  =======================
+
+The setup misses are the first round's input ports: ``m_axis_tready`` into ``rank[1]``
+(-14.1 ps), ``m_axis_tlast`` (-6.2 ps) and ``select`` (-4.9 ps), ``dl_in_data[406]`` (-13.3 ps),
+``s_axis_tvalid`` into ``outstanding[1]`` (-5.4 ps) and one more.
+
+Own checks on the second round's result (each check's target in turn, 17:38 to 18:16, beside the
+whole run; ``make own-checks`` as one call was not run): pass ``four_state_reset``,
+``scan_shift`` (40 of 40 chains), ``bist_gate`` (23 SRAMs), ``hold_buffer_share`` (top 7.823%,
+5,105 buffers and 517.3 um2; partition 6.801%), ``slvt_share`` (0.495%), ``shift_ir`` (0.909%)
+and ``shift_phase_spacing`` (4.749 ns at SS, 4.836 ns at FF); miss ``flat_timing`` and
+``top_own_utilization`` (22.146%).
+
+=====================================  =======================  =======================
+Flat timing                            First round              Second round
+=====================================  =======================  =======================
+Setup SS, func and bist                -179 ps, 41 endpoints    -179 ps, 40 endpoints
+Setup SS, capture                      -58 ps, 8                +117 ps
+Setup SS, shift                        +802 ps                  +802 ps
+Hold FF, func and bist                 met (+6 ps)              met (+6 ps)
+Hold FF, shift                         met (+8 ps)              met (+8 ps)
+Hold FF, capture                       -3 ps, 1                 -3 ps, 1
+=====================================  =======================  =======================
+
+The capture SS worst path is now ``scan_en`` into the shift-phase counter (+117 ps). The flat
+capture FF miss is still ``wgt_data[29]`` into ``u_panel2`` (-2.52 ps flat, +2.2 ps in the
+views), which neither round touched. The flat func and bist setup miss is the ``fin_re[6]``
+broadcast, whose partition pins see up to 1.30 ns of slew; it wants a buffer tree, which this
+round, limited to sizes on the test modes' paths, does not build.
+
+Not done: a buffer tree for the ``fin_re`` broadcasts, any change for the six slew pins on routes
+across a partition, and any routing change for the 23 router violations.
