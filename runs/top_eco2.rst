@@ -2,9 +2,9 @@
 .. top_eco2.rst : second round of the timing ECO on the routed top
 .. ===========================================================================
 
-==================================================
+=====================================================
 Run: second round of the timing ECO on the routed top
-==================================================
+=====================================================
 
 After the first round (``top_eco``, commit eeed40c), the flat timing check still read setup
 -58 ps at SS in capture on 8 endpoints, where the eleventh pass had met it. The views' capture
@@ -14,12 +14,14 @@ check times.
 Findings on the first round's database
 ======================================
 
-The first round's own flat session (``flat_capture_SS``) and a flat session on sign-off's
-netlists and SPEF (``build/signoff/bse_top_eco``) gave the same -58.07 ps. Every path under
-30 ps starts at ``test_mode`` and ends at a ``scan_out`` port, through the partitions' output
-gates (``scan_out_gate_*``, an AND with ``test_mode``) and then one of the top's 32 AND gates
-that pass the partitions' chain outputs (``panel_scan_out``) to the ports. In capture each port has 2000 ps of budget on either side
-of the 5000 ps scan_clk period, so such a path has 1000 ps less the 27 ps of uncertainty.
+The first round's own flat session (``flat_capture_SS``) and a scratch flat session on
+sign-off's netlists and SPEF (``build/signoff/bse_top_eco``, the flat timing check's loading
+with more reports) gave the same -58.07 ps. Each of the 13 endpoints under 30 ps is a
+``scan_out`` port on a path from ``test_mode``, through a partition's output gate
+(``scan_out_gate_*``, an AND with ``test_mode``) and then one of the top's 32 AND gates that pass
+the partitions' chain outputs (``panel_scan_out``) to the ports. In capture each port has
+2000 ps of budget on either side of the 5000 ps scan_clk period, so such a path has 1000 ps
+less the 27 ps of uncertainty.
 
 The worst path (``scan_out[12]``, capture, SS, flat)::
 
@@ -44,14 +46,15 @@ The worst path (``scan_out[12]``, capture, SS, flat)::
 
 The common cause is the ``test_mode`` tree at the top: three BUFx2 cells in a row
 (``place13518``, ``place13517``, ``place13516``) carry ``test_mode`` to the four partitions,
-31 of the top's 32 chain-output gates and two clock multiplexers' selects, with 30 fF and 16 to 23 loads each,
-and take 300 ps with their wires. The flow's constraints leave setup from ``test_mode`` and
-``scan_en`` untimed (``constraints/bse_top.sdc``, mode ``flow``: at the core period these
-ports read up to -341 ps to places that no mode times them against), so the flow's repair sized
-their trees for slew and load only. All 16 ``scan_out`` paths share that tree; 8 missed, and
-5 more were under 30 ps. The partition pins behind it see 259 ps of slew, not the 1.30 ns of the
-``fin_re`` broadcasts, which are func paths. ``scan_en``'s tree was built by the tree stage's
-BUFx6f to BUFx16f cells, and shift setup had +802 ps.
+31 of the top's 32 chain-output gates and the selects of two clock multiplexers. The first two
+drive about 30 fF and 16 and 23 loads, the third 23 fF to the two west partitions' pins, and
+from ``wire15674``'s output to a partition pin they take 470 ps with their wires. The flow's
+constraints leave setup from ``test_mode`` and ``scan_en`` untimed (``constraints/bse_top.sdc``,
+mode ``flow``: at the core period these ports read up to -341 ps to places that no mode times
+them against), so the flow's repair sized their trees for slew and load only. The partition
+pins behind the tree see 259 ps of slew, not the 1.30 ns of the ``fin_re`` broadcasts, which
+are func paths. ``scan_en`` reaches its loads through BUFx6f to BUFx16f cells, and shift setup
+had +802 ps.
 
 Method
 ======
