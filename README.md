@@ -197,8 +197,9 @@ lock,design,bench,coverage,mutants` on each level, the power-up test from random
 the test seen failing on a spoiled copy), the four-state reset check (and the check seen failing
 on a spoiled copy), the partition's flow through placement with its floorplan check (and that
 check seen failing), and `signoff run --early` on the placed partition and on the top's
-synthesized netlist. From a clean clone with an empty `HOME` it passed in 1,148 seconds at
-commit a002a28, beside the second ECO round's detailed router.
+synthesized netlist. From a clean clone with an empty `HOME` it passed in 849 seconds at
+commit b1e558d, and in 1,148 seconds at commit a002a28 beside the second ECO round's detailed
+router.
 
 ## Building
 
